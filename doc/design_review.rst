@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was read against the requirements in three passes: ordinary
+operation, limits and errors and mode changes, and the budgets. A second
+reading added the cases N1 to N6. Each row gives the failing case that was
+worked through the plan, its severity, the fix now in the plan or the
+interface specification, and the testbench run or flow run that covers it.
+Runs are the testbench runs named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Connected components with edges 0-5 and 5-1: vertex 1 reads label 5 before 5 changes, and a frontier of changed vertices never revisits 1. No entry field held the old value.
+     - serious
+     - The frontier is the active mask chosen by the controller. Min and OR start from the old value (kept in the entry) and update in place, and each chunk writes a changed word.
+     - ``directed`` (three-vertex cases run to convergence against the reference model)
+   * - R2
+     - PageRank on the cycle 0-1 doubled every phase, because the own value was added into the sum.
+     - serious
+     - The add kernel starts from ``SUM_BASE``, reads and writes separate arrays, and leaves damping and out-degree scaling outside.
+     - ``directed`` (two-vertex cycle and a small random graph over ten phases)
+   * - R3
+     - BFS with the unreached value all ones: ``INF + 1`` wrapped to 0, so the neighbors of unreached vertices got level 0.
+     - serious
+     - Unsigned min with a saturating add of the addend, ahead of the one-cycle loop.
+     - ``directed`` (adjacent unreached vertices, a disconnected component), assertion in the update buffer
+   * - R4
+     - Four edge updates a cycle cannot be reached on a whole run: each vertex also costs offsets, an old value, a write-back and its acknowledgment, so the rate is 4d/(d + c).
+     - serious
+     - Offsets reused and prefetched, unchanged min values not written back. The figure is taken over a steady-state window of long lists, with the whole-run average beside it. SSSP's limit of two is specified.
+     - ``workload`` (both figures)
+   * - R5
+     - The acknowledgment of the spine's completion ``WRITE`` was broadcast to tile 0, whose write counter underflowed and never went idle.
+     - serious
+     - Tags with bit 8 set stay in the spine; tiles drop and count unexpected tags.
+     - ``directed`` (two phases back to back, random response order), dropped count checked in every completion word
+   * - R6
+     - A one-chunk phase completed before it ran, and a level chunk request could win four chunks.
+     - serious
+     - One-cycle ``chunk_req``, one chunk per tile, ``chunk_done`` after every write is acknowledged, completion when the done count equals the chunk count, one completion per start.
+     - ``directed`` (one-chunk phase, last grant after the other seven tiles are idle)
+   * - R7
+     - A mid-traffic core reset reloaded the request credits while eight flits were in the network, and stale responses matched the new phase's tags.
+     - serious
+     - ``rst_n`` is the link reset too; credit counters start at zero and are filled after release; the network discards earlier transactions (see N3).
+     - ``reset_core``
+   * - R8
+     - Flops behind write-enable clock gates never saw the synchronous reset, so valid bits stayed unknown after reset.
+     - serious
+     - Control bits on ungated flops, and every gate's enable includes the reset.
+     - four-state check after reset, ``reset_core``
+   * - R9
+     - Configuration during a phase: a start reset the dispenser, a tile-register write vanished, a ``CONFIG`` on channel 2 was taken as a response.
+     - serious
+     - Every configuration write during a phase is dropped and flagged in the completion word; ``CONFIG`` on channels 1 to 3 is dropped and flagged.
+     - ``config``
+   * - R10
+     - At the cluster rate each tile takes half a response a cycle in both the virus and the sustained run, so the tile's virus ratio came only from data.
+     - serious
+     - Within the cluster virus, tile 0 runs at its own limit, one response a cycle with bursts of four, with both lanes on one hot vertex.
+     - ``virus`` and the power ratio at both levels
+   * - R11
+     - Entries are held three cycles beyond the round trip, so 24 entries let a lone tile issue 24 cycles in 27.
+     - minor
+     - ``GATHER_DEPTH`` keeps at least (round trip + 3) times the tile's share of the cluster rate, with margin (plan, In-flight entries).
+     - ``stall`` (issue stalls on a full queue)
+   * - R12
+     - Hold at FF across the tile edge: the capturing flop sits behind the tile's own tree.
+     - minor
+     - The tile's views carry its insertion delay and the top tree is balanced to it.
+     - flat timing at FF after the top's clock tree
+   * - R13
+     - A ring reset released while the sender's valid was high dropped its first flit.
+     - minor
+     - The ring reset clears only the valid stages, and the interface gives a quiet time of 4 ``ring_clk`` cycles after release.
+     - ``reset_ring``
+   * - R14
+     - The allocator's arbitration and 8:1 flit multiplexer measured about 920 ps at RVT SS against about 890 ps.
+     - minor
+     - Two allocator stages, with the FIFO depth covering the longer credit loop, keeping all four channels busy while four heads wait.
+     - placed timing at SS, ``workload``
+   * - N1
+     - An old-value ``READ`` delayed past every gather of its vertex: the entry finished with a stale old value, wrote nothing, and the late response landed in another vertex's entry.
+     - serious
+     - Each entry has an old-value-valid flag that write-back needs; the accumulator starts at the kernel's identity and meets the old value once, at write-back.
+     - ``directed`` (delayed old value), update-buffer model
+   * - N2
+     - The completion ``WRITE`` reached memory, the controller sent the next range and start, and they arrived before the acknowledgment, so they were dropped and the cluster hung.
+     - serious
+     - Configuration is taken from the cycle the completion ``WRITE`` leaves the spine; its acknowledgment is tracked apart and holds back only the next completion.
+     - ``config``, link-protocol model
+   * - N3
+     - A request delayed in the network survived a short core reset, and its response matched a tag reissued in the new phase.
+     - serious
+     - The network must drain or discard every earlier transaction of the cluster, writes included, before it returns the first request credit after reset.
+     - ``reset_core`` (network model applies the rule with long latencies), link-protocol model
+   * - N4
+     - The two ends of a link left reset at different times and initial credit pulses reached an end still in reset, so a channel ran short of credits or hung.
+     - serious
+     - The ends leave reset within 4 cycles of each other; each waits 16 cycles after its own release before returning initial credits.
+     - ``link_skew`` (both extremes), link-protocol model
+   * - N5
+     - Min with separate input and output arrays writes only changed values, so the other array kept a stale value and a later phase went backwards.
+     - serious
+     - Min and OR kernels read and write one array, ``IN_BASE``; only add uses ``OUT_BASE``.
+     - ``directed`` and ``random`` (several min phases against the model)
+   * - N6
+     - The asynchronous assertion of a reset reached synchronous flops directly, so a valid bit could go metastable.
+     - serious
+     - Both edges of each reset pass through a two-flop synchronizer without an asynchronous clear; clocks run during reset, and the minimum lengths include the assertion delay.
+     - crossing check at sign-off, ``reset_both``

@@ -1,0 +1,256 @@
+Graph cluster plan
+==================
+
+The graph cluster holds eight decoupled access-execute tiles in two rows of
+four, with the spine between the rows. Each tile walks part of a graph stored
+in CSR form in the SRAM tiles of the memory network, gathers vertex properties
+and reduces them into new vertex values. The spine connects the tiles to four
+memory-network channels, hands out frontier chunks and decodes configuration
+packets. A 256-bit ring bus passes through the spine on its own clock. The
+behaviour at the ports is given in the interface specification (Graph cluster
+interface); this document gives the structure, the floorplan, the clocks and
+the budgets behind them.
+
+The kit is ASAP7. Timing is signed off at SS (0.63 V, 100 C) with 5% OCV,
+and hold at every corner including FF.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Placed as
+     - Routing
+     - Cell estimate
+   * - ``dae_tile``
+     - access unit, response router, two execute lanes, gather queues, update buffer, tile registers
+     - hardened partition, eight instances
+     - M1 to M6
+     - 27,400
+   * - ``graph_cluster``
+     - ``cluster_spine`` (crossbar, work dispenser, configuration decoder, pass-through pipeline, reset synchronizers), flat; eight ``dae_tile``
+     - top
+     - M1 to M7, M8 and M9 for power only
+     - 17,000 own, 236,200 in all
+
+There are no macros. Every queue and buffer is built from flip-flops. The
+sizing parameter is ``GATHER_DEPTH``, the gather-queue entries per lane,
+planned at 12 and allowed from 8 to 16, set after the first synthesis to the
+value whose tile cell count lies nearest 27,400, as long as the in-flight rule
+below holds.
+
+Tile
+----
+
+A chunk of 32 vertices enters the access unit, which reads the frontier word,
+the row offsets of each active vertex (reusing the previous vertex's end
+offset and prefetching the next vertices' offsets while the current list
+streams), allocates an update-buffer entry, reads the old value for the min
+and OR kernels, and issues one ``GATHER`` per neighbor-list entry. The tile
+issues at most one request a cycle on its single request port, and write-backs
+go first.
+
+Gathers alternate between the two lanes. Each lane has a gather queue of
+``GATHER_DEPTH`` entries, reserved at issue and filled by the response, so
+responses may return in any order. The four response ports can fill four
+entries a cycle. Each lane takes its oldest ready entry, adds the addend and
+passes the value to the shared update buffer of ``UPDATE_ENTRIES`` (8)
+entries, which matches the vertex against every entry.
+
+The accumulator starts at the kernel's identity, so the one-cycle loop never
+waits for the old value. When both lanes carry the same vertex in one cycle
+their values are reduced together one stage ahead of the accumulator. The
+loop is then a single two-input reduce, a select and a forward of its own
+result. The old value is combined once, at write-back, which needs the count
+of outstanding gathers at zero, the last gather issued and the old value
+present.
+
+A gather response reaches the update buffer within 6 cycles of the tile port
+when nothing contends: port register, queue write, select and addend,
+lookup, pre-reduce and accumulate.
+
+In-flight entries
+~~~~~~~~~~~~~~~~~
+
+An entry is held for the round trip at the tile ports plus three cycles (port
+register, queue write, select). The cluster rate of four gathers a cycle over
+eight tiles needs half a gather a cycle per tile, so a tile needs
+``(24 + 3) x 0.5 = 13.5`` entries at the planned 24-cycle round trip. At
+``GATHER_DEPTH`` = 12 a tile has 24, a margin of 1.8. A tile alone at its own
+limit of one gather a cycle would need 27, so it issues 24 cycles in 27. The
+rule for ``GATHER_DEPTH`` is ``2 x GATHER_DEPTH >= 1.25 x (round trip + 3) x
+0.5``, which 8 meets only with 2.5 entries to spare (16 against 13.5).
+
+Spine
+-----
+
+The spine registers every port. Its request side has one FIFO per tile,
+``SPINE_FIFO_DEPTH`` (6) deep, filled under credits that the spine returns.
+An allocator takes up to four FIFO heads a cycle, one to each channel with a
+credit, with rotating priority over the tiles, inserts the tile index and
+writes the channel's output register. Arbitration and the 8:1 flit multiplexer
+take two pipeline stages, because a single stage measured about 920 ps at RVT
+SS against about 890 ps available. The FIFO depth covers the credit loop of
+the tile's output register, the spine's input register, the FIFO, the
+allocator's two stages and the credit's return through two registers, so a
+tile can issue at its own limit.
+
+The response side registers each channel once. Configuration packets and
+responses with spine tags stay in the spine. Every other response is driven on
+a broadcast bus for its channel, with a valid bit for each tile decoded from
+the tile field.
+
+The work dispenser, the configuration decoder and the completion unit follow
+the rules of the interface specification.
+
+The pass-through pipeline is two register stages on ``ring_clk``. The first
+stage sits near the west edge and the second near the east edge, because each
+end has 440 ps of its 800 ps period outside the cluster.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Edge
+     - func and capture
+     - shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - north
+     - 1.000 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``ring_clk``
+     - ``ring_clk``
+     - west
+     - 0.800 ns
+     - 10 ns
+     - 25 ps
+     - 8 ps
+
+The two clocks are asynchronous and no data crosses between them: the
+``ring_clk`` domain holds only the pass-through pipeline and its reset
+synchronizer. The top tree of ``clk`` is balanced to the tiles' insertion
+delay, which their timing views carry, so that hold across a tile edge is met
+without long buffer chains. The ``ring_clk`` tree is balanced between the
+west and east stages.
+
+Resets
+------
+
+Each domain has its own reset, ``rst_n`` and ``ring_rst_n``. Both edges of
+each reset pass through a two-flop synchronizer without an asynchronous
+clear, behind the wrapper ``reset_sync``, because a raw asynchronous edge
+sampled by synchronous flops could make a valid bit metastable. Every other
+flop takes the synchronized reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset. The synchronized core reset is registered once
+more in the spine and once at each tile input. In test mode the
+synchronizer's output is replaced by the reset port. The minimum lengths, 8
+``clk`` cycles and 4 ``ring_clk`` cycles, are derived in the interface
+specification.
+
+Clock gates are ICG cells behind the wrapper ``clock_gate``, with their test
+enable driven by ``scan_en``. The data fields of queue entries, lane pipeline
+registers, update-buffer entries, spine FIFO entries and pass-through stages
+are gated by their write enables. Valid, ready, count and last-issued bits sit
+on ungated flops, and every gate's enable includes the reset, so reset reaches
+every flop.
+
+Scan
+----
+
+Full scan uses muxed scan flops, swapped in after the floorplan and stitched
+by location after the first global placement, with chains of at most 400
+flops. Each chain holds one clock domain, so no lockup latches are needed, and
+no chain ends on a synchronizer's first stage. Each tile has 16 chains on its
+own scan ports. The spine has 12 core chains and 2 ring chains. The top brings
+each of the 142 chains to its own ``scan_in`` and ``scan_out`` bit on the south
+edge.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Period
+     - Outside
+     - Uncertainty
+     - Left for the cluster
+   * - memory channels, in and out
+     - 1,000 ps
+     - 400 ps
+     - 30 ps
+     - 570 ps
+   * - pass-through, in and out
+     - 800 ps
+     - 440 ps
+     - 25 ps
+     - 335 ps
+
+The cluster's share covers the port buffer, the wire from the pin to the port
+register, and its setup or clock-to-output. The north pins sit over the middle
+half of the edge so that no channel pin is more than about 100 um from its
+register. The pass-through stages sit at their edges for the same reason.
+
+Floorplan
+---------
+
+The tile is square at 58% utilization. At the estimate of 27,400 cells (about
+3,900 um2 of cells with scan flops) that gives about 82 um a side. Its signal
+pins are spread along the edge that faces the spine, on M3 and M5. Its grid has
+M1 and M2 rails and M5 and M6 straps, and its supply pins are the M6 straps.
+The top-row tiles are placed R0 with the pin edge down, and the bottom-row
+tiles mirrored (MX) with the pin edge up.
+
+The cluster is four tiles across with channels of at most 10 um, and the
+spine between the rows. The spine height is set by horizontal routing, since
+the top cannot route across a tile below M7 and M7 is vertical. About 950
+horizontal wires cross the middle of the spine: four tiles' requests, the four
+response buses, the pass-through bus and the control buses. A 50 um band holds
+1,041 M4 tracks (0.048 um pitch) and 781 M6 tracks (0.064 um pitch), 1,822 in
+all, so these wires take about 52% of them. The cluster is then about 4 x 82 +
+3 x 10 = 358 um wide and 2 x 82 + 50 = 214 um high.
+
+The per-tile request FIFOs sit under their tiles' pins. The allocator,
+response registers, dispenser and decoder sit at the centre, under the north
+channel pins, which are grouped over the middle half of the north edge and
+reach the spine on M7 over the two middle top-row tiles. The pass-through bus
+runs in its own horizontal band of the spine on M4 and M6.
+
+Power grid and IR drop
+----------------------
+
+The top grid has M7 straps over the whole die, joined to the tiles' M6 pins and
+to the spine's own M5 and M6 straps, under an M8 and M9 mesh. Supply enters
+from the bump array at 50 um pitch in x and y over the whole cluster, with VDD
+and VSS bumps alternating as a checkerboard, onto M8 and M9. The straps are
+denser over the tiles' lanes and update buffers and over the spine's crossbar.
+
+Static IR drop must stay under 3% of the supply on each rail at 1.25 times
+the virus power, from the bumps, summed over the two levels, because the
+drops of the levels add. It is shared as 1.0% inside the tile and 2.0% in the
+cluster grid down to the tile pins. Static drop scales with current, so the
+limits at the virus power are 0.8% for the tile (5.0 mV of 0.63 V) and 1.6%
+for the cluster (10.1 mV).
+
+Power virus
+-----------
+
+The virus drives all four response channels with random values every cycle,
+keeps every gather queue full and both lanes of a tile on one hot vertex, and
+toggles the pass-through bus every ``ring_clk`` cycle. Within it, tile 0, whose
+power the tile level takes, runs at its own limit of one response a cycle
+with bursts of four. The virus must draw at least 1.3 times the sustained
+workload's power on the same netlist, at each level.
