@@ -11,3 +11,7 @@ SHELL := /bin/bash
 
 help:
 	@echo "make sim | make model | make synth | make place | make signoff | make ci"
+
+ci:
+	bash scripts/ci.sh
+.PHONY: help ci
