@@ -1,0 +1,46 @@
+# dae_tile flow settings
+
+DESIGN_NAME = dae_tile
+RTL_FILELIST ?= rtl/dae_tile.f
+SDC_FILE = constraints/dae_tile/dae_tile.sdc
+CLOCK_PORT = clk
+
+# synthesis
+ASAP7_VT = LVT RVT SLVT
+SLVT_MAX_PCT = 32
+SYNTH_EFFORT ?= medium
+
+# floorplan
+CORE_UTILIZATION = 58
+CORE_MARGIN = 1.08
+TAP_DISTANCE = 25
+PIN_EDGE = south
+PIN_LAYERS = M3 M5
+
+# power grid
+PDN_RAIL_LAYERS = M1 M2
+PDN_STRAP_LAYERS = M5 M6
+PDN_PIN_LAYER = M6
+
+# scan
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_CHAINS = 16
+SCAN_MAX_LENGTH = 400
+
+# placement
+PLACE_DENSITY = 0.66
+SETUP_WNS_TARGET = -50
+
+# clock tree
+CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+CTS_MAX_SKEW = 30
+CLOCK_WIRE_LAYER = M5
+HOLD_MARGIN = 5
+
+# routing
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+MIN_CLOCK_LAYER = M4

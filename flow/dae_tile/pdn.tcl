@@ -1,0 +1,27 @@
+# Tile power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M6 straps are the tile's supply pins, which the top's M7 straps join.
+# M5 straps stand at half the kit's 5.4 um pitch over the whole tile. The
+# lanes and the update buffer are found by query only after placement,
+# while the grid must stand before it, and the grid generator spaces straps
+# evenly over a grid's whole area, so the tile gets the pitch that the
+# hottest rows need everywhere.
+define_pdn_grid -name tile -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The stock via arrays between M5 and M6 meet the spacing rules. Vias above
+# M6 (V6 and up, at the top) need -cut_pitch.
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
+pdngen

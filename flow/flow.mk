@@ -1,0 +1,102 @@
+# Block layout flow
+
+BLOCK ?= dae_tile
+NUM_THREADS ?= 8
+
+include flow/common/asap7.mk
+include flow/$(BLOCK)/config.mk
+
+BUILD_DIR = build/$(BLOCK)
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_COMMON = flow/common
+BLOCK_DIR = flow/$(BLOCK)
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+RTL_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_FILELIST) 2>/dev/null)
+STAMP = $(FLOW_COMMON)/stamp.sh
+
+# Variables that the stage scripts read
+FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_LEF SC_LEFS SC_GDS \
+  SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SET_RC_TCL RCX_RULES KLAYOUT_TECH DONT_USE_CELLS \
+  SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT CORE_UTILIZATION CORE_MARGIN \
+  TAP_DISTANCE PIN_EDGE PIN_LAYERS PDN_PIN_LAYER SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS \
+  SCAN_MAX_LENGTH PLACE_DENSITY SETUP_WNS_TARGET CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW \
+  CLOCK_WIRE_LAYER HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS
+FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
+
+# Inputs of each stage beside the stage before it
+SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
+  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(SDC_FILE)
+SYNTH_INPUTS = $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk \
+  $(FLOW_COMMON)/vt_count.tcl $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk
+FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
+  $(FLOW_COMMON)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/pdn.tcl
+PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
+  $(FLOW_COMMON)/place_global.tcl
+PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/place_detail.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(BLOCK_DIR)/clock.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/final.tcl \
+  $(FLOW_COMMON)/views.tcl $(FLOW_COMMON)/gds_merge.py
+EQUIV_INPUTS = $(BUILD_DIR)/place_global.stamp tools/equiv.sh $(RTL_FILELIST) $(RTL_FILES)
+
+# stage NAME, inputs, outputs, command
+flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
+  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(FLOW_SETTINGS)"; then :; \
+  elif [ -f $(BUILD_DIR)/$(1).stamp.pending ]; then \
+    { $(4); } && $(STAMP) done $(BUILD_DIR)/$(1).stamp $(1) "$(3)" || { echo "$(1): FAILED"; exit 1; }; \
+  else exit 1; fi
+pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(FLOW_COMMON)/$(4),$(BUILD_DIR)/logs/$(1).log))
+
+.PHONY: synth floorplan place-global place cts route final equiv floorplan-check flow-ci flow-clean flow_always
+flow_always:
+
+synth: $(BUILD_DIR)/synth.stamp
+floorplan: $(BUILD_DIR)/floorplan.stamp
+place-global: $(BUILD_DIR)/place_global.stamp
+place: $(BUILD_DIR)/place.stamp
+cts: $(BUILD_DIR)/cts.stamp
+route: $(BUILD_DIR)/route.stamp
+final: $(BUILD_DIR)/final.stamp
+equiv: $(BUILD_DIR)/equiv.stamp
+
+$(BUILD_DIR)/synth.stamp: flow_always
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(synth_command) && tclsh $(FLOW_COMMON)/vt_count.tcl $(SYNTH_NETLIST) $(SLVT_MAX_PCT) | tee $(BUILD_DIR)/reports/synth_vt.txt)
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp flow_always
+	$(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/1_floorplan.odb,floorplan.tcl)
+
+$(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/floorplan.stamp flow_always
+	$(call pnr_stage,place_global,$(PLACE_GLOBAL_INPUTS),$(BUILD_DIR)/2_1_global.odb,place_global.tcl)
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/place_global.stamp flow_always
+	$(call pnr_stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/2_place.odb,place_detail.tcl)
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
+	$(call pnr_stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/3_cts.odb,cts.tcl)
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
+	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,route.tcl)
+
+# Database, DEF, netlist, parasitics, abstract, GDS and one timing view a corner
+FINAL_OUTPUTS = $(foreach ext,odb def v spef lef gds,$(BUILD_DIR)/5_final.$(ext)) \
+  $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(FLOW_COMMON)/final.tcl,$(BUILD_DIR)/logs/final.log) && \
+	  for corner in slow typical fast; do VIEW_CORNER=$$corner TILE_VIEWS=1 $(call pnr_command,$(FLOW_COMMON)/views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done && \
+	  klayout -zz -rd def=$(BUILD_DIR)/5_final.def -rd out=$(BUILD_DIR)/5_final.gds -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(SC_LEFS)" -rd gds="$(SC_GDS)" -rd top=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+
+$(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/place_global.stamp flow_always
+	$(call flow_stage,equiv,$(EQUIV_INPUTS),,$(call equiv_command,$(BUILD_DIR)/2_1_global.v))
+
+floorplan-check: $(BUILD_DIR)/place_global.stamp
+	python3 scripts/floorplan_check.py --def $(BUILD_DIR)/2_1_global.def --config $(BLOCK_DIR)/config.mk \
+	  --chains $(BUILD_DIR)/scan_chains.txt --lef $(TECH_LEF) $(SC_LEFS)
+
+# Synthesis, floorplan and global placement, their checks and the
+# equivalence of the placed netlist
+flow-ci: synth floorplan place-global floorplan-check equiv
+
+flow-clean:
+	rm -rf $(BUILD_DIR)
