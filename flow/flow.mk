@@ -20,7 +20,8 @@ FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_
   SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT CORE_UTILIZATION CORE_MARGIN \
   TAP_DISTANCE PIN_EDGE PIN_LAYERS PDN_PIN_LAYER SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS \
   SCAN_MAX_LENGTH PLACE_DENSITY SETUP_WNS_TARGET CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW \
-  CLOCK_WIRE_LAYER HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+  CLOCK_WIRE_LAYER HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+  ROUTE_LAYER_ADJUSTMENT
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS
 FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
@@ -84,15 +85,16 @@ FINAL_OUTPUTS = $(foreach ext,odb def v spef lef gds,$(BUILD_DIR)/5_final.$(ext)
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(FLOW_COMMON)/final.tcl,$(BUILD_DIR)/logs/final.log) && \
 	  for corner in slow typical fast; do VIEW_CORNER=$$corner TILE_VIEWS=1 $(call pnr_command,$(FLOW_COMMON)/views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done && \
-	  klayout -zz -rd def=$(BUILD_DIR)/5_final.def -rd out=$(BUILD_DIR)/5_final.gds -rd tech=$(KLAYOUT_TECH) \
-	    -rd lefs="$(TECH_LEF) $(SC_LEFS)" -rd gds="$(SC_GDS)" -rd top=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS)" -rd gds_files="$(SC_GDS)" \
+	    -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
 
 $(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/place_global.stamp flow_always
 	$(call flow_stage,equiv,$(EQUIV_INPUTS),,$(call equiv_command,$(BUILD_DIR)/2_1_global.v))
 
 floorplan-check: $(BUILD_DIR)/place_global.stamp
-	python3 scripts/floorplan_check.py --def $(BUILD_DIR)/2_1_global.def --config $(BLOCK_DIR)/config.mk \
-	  --chains $(BUILD_DIR)/scan_chains.txt --lef $(TECH_LEF) $(SC_LEFS)
+	tclsh scripts/floorplan_check.tcl -def $(BUILD_DIR)/2_1_global.def -config $(BLOCK_DIR)/config.mk \
+	  -chains $(BUILD_DIR)/scan_chains.txt -lef $(TECH_LEF) $(SC_LEFS)
 
 # Synthesis, floorplan and global placement, their checks and the
 # equivalence of the placed netlist

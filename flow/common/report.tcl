@@ -45,6 +45,7 @@ proc report_stage {stage} {
     set reports $::env(BUILD_DIR)/reports
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
     set mix [report_cell_mix]
     set utilization [report_utilization]
     set slvt [expr {100.0 * [dict get $mix SL] / max(1, [dict get $mix total])}]
@@ -53,6 +54,7 @@ proc report_stage {stage} {
     puts $channel "stage $stage"
     puts $channel [format "setup_wns_ps %.1f" $wns]
     puts $channel [format "setup_tns_ps %.1f" $tns]
+    puts $channel [format "hold_wns_ps %.1f" $hold]
     puts $channel [format "utilization_pct %.2f" $utilization]
     dict for {key value} $mix {
         puts $channel "cells_$key $value"
@@ -64,8 +66,8 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
     report_tns > $reports/${stage}_tns.txt
 
-    flow_progress [format "%s: WNS %.1f ps, TNS %.1f ps, utilization %.1f%%, %d cells (%d flops, %d clock gates, %d buffers), SLVT %.1f%%" \
-        $stage $wns $tns $utilization [dict get $mix total] [dict get $mix flops] [dict get $mix clock_gates] \
+    flow_progress [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, utilization %.1f%%, %d cells (%d flops, %d clock gates, %d buffers), SLVT %.1f%%" \
+        $stage $wns $tns $hold $utilization [dict get $mix total] [dict get $mix flops] [dict get $mix clock_gates] \
         [dict get $mix buffers] $slvt]
     if {$slvt >= $::env(SLVT_MAX_PCT)} {
         flow_fail "$stage: SLVT is $slvt% of the cells, over $::env(SLVT_MAX_PCT)%"
