@@ -14,16 +14,22 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 RTL_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_FILELIST) 2>/dev/null)
 STAMP = $(FLOW_COMMON)/stamp.sh
 
-# Variables that the stage scripts read
-FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_LEF SC_LEFS SC_GDS \
-  SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SET_RC_TCL RCX_RULES KLAYOUT_TECH DONT_USE_CELLS \
-  SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT CORE_UTILIZATION CORE_MARGIN \
-  TAP_DISTANCE PIN_EDGE PIN_LAYERS PDN_PIN_LAYER SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS \
-  SCAN_MAX_LENGTH PLACE_DENSITY SETUP_WNS_TARGET CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW \
-  CLOCK_WIRE_LAYER HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  ROUTE_LAYER_ADJUSTMENT
+# Settings that each stage reads; a stage runs again when one of its own
+# changes, and so do the stages after it
+COMMON_SETTINGS = DESIGN_NAME SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_LEF SC_LEFS SLOW_LIB_FILES DONT_USE_CELLS
+SYNTH_SETTINGS = $(COMMON_SETTINGS) RTL_FILELIST SYNTH_EFFORT SLVT_MAX_PCT
+FLOORPLAN_SETTINGS = $(COMMON_SETTINGS) SITE ROW_HEIGHT TAP_CELL CORE_UTILIZATION CORE_MARGIN TAP_DISTANCE \
+  PIN_EDGE PIN_LAYERS PDN_PIN_LAYER SCAN_ENABLE
+PLACE_SETTINGS = $(COMMON_SETTINGS) SET_RC_TCL SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_MAX_LENGTH \
+  PLACE_DENSITY SLVT_MAX_PCT CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+CTS_SETTINGS = $(PLACE_SETTINGS) FAST_LIB_FILES CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_MARGIN
+ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT
+FINAL_SETTINGS = $(ROUTE_SETTINGS) TYPICAL_LIB_FILES FILL_CELLS RCX_RULES KLAYOUT_TECH SC_GDS
+EQUIV_SETTINGS = $(COMMON_SETTINGS) RTL_FILELIST SCAN_ENABLE SCAN_OUT
+
+FLOW_VARIABLES = $(sort $(FINAL_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(EQUIV_SETTINGS) SETUP_WNS_TARGET)
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS
-FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
+settings_of = $(foreach variable,$($(1)),$(variable)=$($(variable)))
 
 # Inputs of each stage beside the stage before it
 SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
@@ -41,13 +47,13 @@ FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/final.tc
   $(FLOW_COMMON)/views.tcl $(FLOW_COMMON)/gds_merge.py
 EQUIV_INPUTS = $(BUILD_DIR)/place_global.stamp tools/equiv.sh $(RTL_FILELIST) $(RTL_FILES)
 
-# stage NAME, inputs, outputs, command
+# stage NAME, inputs, outputs, command, settings
 flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
-  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(FLOW_SETTINGS)"; then :; \
+  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(call settings_of,$(5))"; then :; \
   elif [ -f $(BUILD_DIR)/$(1).stamp.pending ]; then \
     { $(4); } && $(STAMP) done $(BUILD_DIR)/$(1).stamp $(1) "$(3)" || { echo "$(1): FAILED"; exit 1; }; \
   else exit 1; fi
-pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(FLOW_COMMON)/$(4),$(BUILD_DIR)/logs/$(1).log))
+pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(FLOW_COMMON)/$(4),$(BUILD_DIR)/logs/$(1).log),$(5))
 
 .PHONY: synth floorplan place-global place cts route final equiv floorplan-check flow-ci flow-clean flow_always
 flow_always:
@@ -62,35 +68,35 @@ final: $(BUILD_DIR)/final.stamp
 equiv: $(BUILD_DIR)/equiv.stamp
 
 $(BUILD_DIR)/synth.stamp: flow_always
-	$(call flow_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(synth_command) && tclsh $(FLOW_COMMON)/vt_count.tcl $(SYNTH_NETLIST) $(SLVT_MAX_PCT) | tee $(BUILD_DIR)/reports/synth_vt.txt)
+	$(call flow_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),$(synth_command) && tclsh $(FLOW_COMMON)/vt_count.tcl $(SYNTH_NETLIST) $(SLVT_MAX_PCT) | tee $(BUILD_DIR)/reports/synth_vt.txt,SYNTH_SETTINGS)
 
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp flow_always
-	$(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/1_floorplan.odb,floorplan.tcl)
+	$(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/1_floorplan.odb,floorplan.tcl,FLOORPLAN_SETTINGS)
 
 $(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/floorplan.stamp flow_always
-	$(call pnr_stage,place_global,$(PLACE_GLOBAL_INPUTS),$(BUILD_DIR)/2_1_global.odb,place_global.tcl)
+	$(call pnr_stage,place_global,$(PLACE_GLOBAL_INPUTS),$(BUILD_DIR)/2_1_global.odb,place_global.tcl,PLACE_SETTINGS)
 
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/place_global.stamp flow_always
-	$(call pnr_stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/2_place.odb,place_detail.tcl)
+	$(call pnr_stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/2_place.odb,place_detail.tcl,PLACE_SETTINGS)
 
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
-	$(call pnr_stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/3_cts.odb,cts.tcl)
+	$(call pnr_stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/3_cts.odb,cts.tcl,CTS_SETTINGS)
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
-	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,route.tcl)
+	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,route.tcl,ROUTE_SETTINGS)
 
-# Database, DEF, netlist, parasitics, abstract, GDS and one timing view a corner
-FINAL_OUTPUTS = $(foreach ext,odb def v spef lef gds,$(BUILD_DIR)/5_final.$(ext)) \
+# Database, DEF, netlist, parasitics, constraints, abstract, GDS and a timing view a corner
+FINAL_OUTPUTS = $(foreach ext,odb def v spef sdc lef gds,$(BUILD_DIR)/5_final.$(ext)) \
   $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(FLOW_COMMON)/final.tcl,$(BUILD_DIR)/logs/final.log) && \
 	  for corner in slow typical fast; do VIEW_CORNER=$$corner TILE_VIEWS=1 $(call pnr_command,$(FLOW_COMMON)/views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done && \
 	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \
 	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS)" -rd gds_files="$(SC_GDS)" \
-	    -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+	    -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py,FINAL_SETTINGS)
 
 $(BUILD_DIR)/equiv.stamp: $(BUILD_DIR)/place_global.stamp flow_always
-	$(call flow_stage,equiv,$(EQUIV_INPUTS),,$(call equiv_command,$(BUILD_DIR)/2_1_global.v))
+	$(call flow_stage,equiv,$(EQUIV_INPUTS),,$(call equiv_command,$(BUILD_DIR)/2_1_global.v),EQUIV_SETTINGS)
 
 floorplan-check: $(BUILD_DIR)/place_global.stamp
 	tclsh scripts/floorplan_check.tcl -def $(BUILD_DIR)/2_1_global.def -config $(BLOCK_DIR)/config.mk \

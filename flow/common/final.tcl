@@ -25,5 +25,6 @@ set ::clock_tree_built 1
 flow_read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(BUILD_DIR)/5_final.spef
+write_sdc $::env(BUILD_DIR)/5_final.sdc
 check_constraints 5_final
 report_stage 5_final

@@ -3,6 +3,7 @@
 source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
+source $::env(FLOW_COMMON)/scan.tcl
 
 flow_read_platform
 flow_open_stage 2_1_global
@@ -14,6 +15,7 @@ estimate_parasitics -placement
 # Repair slew, load and fanout, the scan enable's tree among them
 repair_design
 flow_progress "place: design repaired"
+scan_enable_tree $::env(SCAN_ENABLE)
 
 detailed_placement
 optimize_mirroring

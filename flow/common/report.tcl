@@ -65,6 +65,7 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -format end > $reports/${stage}_endpoints.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
     report_tns > $reports/${stage}_tns.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 
     flow_progress [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, utilization %.1f%%, %d cells (%d flops, %d clock gates, %d buffers), SLVT %.1f%%" \
         $stage $wns $tns $hold $utilization [dict get $mix total] [dict get $mix flops] [dict get $mix clock_gates] \

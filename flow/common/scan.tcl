@@ -217,3 +217,41 @@ proc scan_stitch_chains {chains max_length in_port out_port chain_file} {
     set removed [scan_remove_dead_drivers]
     flow_progress "scan: stitched $total flops into $chains chains of at most $length, removed $removed tie cells and buffers"
 }
+
+# Report the buffer tree of the scan enable: the pins that the port drives
+# and the deepest chain of buffers down to a scan flop
+proc scan_enable_tree {enable_port} {
+    set block [flow_block]
+    set front [list [[$block findBTerm $enable_port] getNet]]
+    set direct [llength [[lindex $front 0] getITerms]]
+    set buffers 0
+    set depth 0
+    set sinks 0
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [string match ICG* [$master getName]]} {
+                    incr sinks
+                } elseif {[string match BUF* [$master getName]]} {
+                    incr buffers
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        if {[llength $next] > 0} {
+            incr depth
+        }
+        set front $next
+    }
+    flow_progress "scan: $enable_port reaches $sinks scan flops and clock gates through $buffers buffers, $depth deep; the port drives $direct pins"
+}
