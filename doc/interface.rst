@@ -240,7 +240,7 @@ core reset.
    * - ``0x001``
      - ``CHUNK_COUNT``
      - 27
-     - number of chunks of the phase (0 completes at once)
+     - number of chunks of the phase (0 completes as soon as every tile has been answered)
    * - ``0x002``
      - ``DONE_ADDR``
      - 32
@@ -374,8 +374,9 @@ convergence when every changed word of a phase is zero.
 Completion
 ~~~~~~~~~~
 
-When every chunk of the phase has been processed and every ``WRITE`` of the
-phase acknowledged, the spine sends exactly one ``WRITE`` to ``DONE_ADDR``
+When every chunk of the phase has been processed, every ``WRITE`` of the
+phase acknowledged and every tile's last chunk request answered with
+``chunk_none``, the spine sends exactly one ``WRITE`` to ``DONE_ADDR``
 with tag ``0x100``. Its data is the completion word:
 
 .. list-table::
@@ -582,9 +583,10 @@ only wire to the spine, which registers its end too. All ports are on ``clk``.
      - responses dropped since the last start, saturating at 255
 
 The tile's request credit counter is zero after reset. The spine returns
-``SPINE_FIFO_DEPTH`` initial credits one a cycle, starting no earlier than 2
-cycles after its own release, so that the tile, which leaves reset one cycle
-after the spine, counts every one.
+``SPINE_FIFO_DEPTH`` initial credits one a cycle, starting 2 cycles after its
+own release. The tile leaves reset two cycles after the spine, through the
+spine's reset register for that tile and its own, and the credit passes two
+registers on its way, so the tile counts every one.
 
 At the start of a phase the tile clears ``drop_count`` and pulses
 ``chunk_req``. After each grant it processes the chunk, pulses ``chunk_done``
