@@ -78,15 +78,14 @@ module access_unit
 
   chunk_state_t                 state;
   logic                         chunk_clk;
-  logic                         chunk_request_clk;
   logic                         walker_clk;
   logic                         old_clk;
   logic                         chunk_grant_seen;
   logic                         chunk_finished;
-  logic [CHUNK_BITS-1:0]        chunk_number;
   logic [31:0]                  chunk_row_address;
   logic [31:0]                  chunk_in_address;
-  logic [31:0]                  chunk_request_address;
+  logic [31:0]                  frontier_address;
+  logic [31:0]                  changed_address;
   logic                         chunk_request_write;
   logic [31:0]                  changed_word;
   logic                         frontier_load;
@@ -222,28 +221,16 @@ module access_unit
   );
 
   always_ff @(posedge chunk_clk) begin
-    chunk_number <= chunk_index;
+    frontier_address <= frontier_base + {3'd0, chunk_index, 2'b00};
+    changed_address <= changed_base + {3'd0, chunk_index, 2'b00};
     chunk_row_address <= row_base + {chunk_index[24:0], 7'd0};
     chunk_in_address <= in_base + {chunk_index[24:0], 7'd0};
     write_base <= (reduce_add ? out_base : in_base) + {chunk_index[24:0], 7'd0};
   end
 
-  // address the frontier word, then the changed word
-  clock_gate u_chunk_request_gate (
-    .clk(clk),
-    .enable(chunk_grant_seen | chunk_finished | !reset_n),
-    .test_enable(scan_en),
-    .gated_clk(chunk_request_clk)
-  );
-
-  always_ff @(posedge chunk_request_clk) begin
-    chunk_request_address <= (chunk_grant_seen ? frontier_base : changed_base)
-                           + {3'd0, chunk_grant_seen ? chunk_index : chunk_number, 2'b00};
-  end
-
   assign chunk_request_flit = chunk_request_write
-                            ? {OP_WRITE, TAG_CHANGED_WRITE, chunk_request_address, changed_word}
-                            : {OP_READ, TAG_FRONTIER, chunk_request_address, 32'd0};
+                            ? {OP_WRITE, TAG_CHANGED_WRITE, changed_address, changed_word}
+                            : {OP_READ, TAG_FRONTIER, frontier_address, 32'd0};
 
   // take the frontier word
   always_comb begin
