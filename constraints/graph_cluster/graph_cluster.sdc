@@ -160,3 +160,13 @@ set_input_delay -clock clk -max $core_test_budget $test_controls
 set_input_delay -clock clk -min 0 $test_controls
 set_input_delay -clock ring_clk -max $ring_test_budget -add_delay $test_controls
 set_input_delay -clock ring_clk -min 0 -add_delay $test_controls
+
+# In the flow's own mode test_mode and scan_en are left free at the
+# functional periods, but they only change while the clocks run at the
+# shift period. Give their paths ten cycles for setup and keep hold on the
+# launching edge, or repair would buffer their trees to reach a 1 GHz edge
+# across the die.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from $test_controls
+    set_multicycle_path -hold 9 -from $test_controls
+}

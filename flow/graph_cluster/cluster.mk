@@ -1,0 +1,11 @@
+# graph_cluster targets
+
+# The top's stages run in a make of their own, so that its settings stay
+# apart from the tile's
+cluster_make = $(MAKE) --no-print-directory -f flow/graph_cluster/stages.mk
+
+CLUSTER_TARGETS = synth early-netlist tile-hot floorplan place-global place cts route final \
+  power-sources check flat-timing
+.PHONY: $(addprefix cluster-,$(CLUSTER_TARGETS))
+$(addprefix cluster-,$(CLUSTER_TARGETS)): cluster-%:
+	@$(cluster_make) $*

@@ -1,0 +1,75 @@
+# graph_cluster flow settings
+
+DESIGN_NAME = graph_cluster
+RTL_FILELIST ?= rtl/graph_cluster.f
+SDC_FILE = constraints/graph_cluster/graph_cluster.sdc
+CLOCK_PORT = clk
+
+# tile views, from the tile's own flow
+TILE_MODULE = dae_tile
+TILE_LEF ?= build/dae_tile/5_final.lef
+TILE_GDS ?= build/dae_tile/5_final.gds
+TILE_SLOW_LIB ?= build/dae_tile/views/dae_tile_slow.lib
+TILE_FAST_LIB ?= build/dae_tile/views/dae_tile_fast.lib
+TILE_TYPICAL_LIB ?= build/dae_tile/views/dae_tile_typical.lib
+TILE_PLACED_DEF ?= build/dae_tile/2_place.def
+
+# synthesis
+ASAP7_VT = LVT RVT SLVT
+SLVT_MAX_PCT = 32
+SYNTH_EFFORT ?= medium
+SYNTH_BLACKBOXES = $(TILE_MODULE)
+
+# floorplan
+CHANNEL_WIDTH = 9.72
+SPINE_HEIGHT = 50.22
+MACRO_HALO = 0.54
+TAP_DISTANCE = 25
+PASS_BAND_HEIGHT = 17.28
+PASS_STAGE_WIDTH = 16.2
+MAX_CHANNEL_WIDTH = 10.0
+
+# pins
+NORTH_PIN_LAYER = M7
+SOUTH_PIN_LAYER = M7
+SIDE_PIN_LAYERS = M4 M6
+PIN_TRACK_STEP = 5
+
+# power grid
+PDN_STRAP_PITCH = 5.4
+PDN_M7_WIDTH = 0.544
+PDN_MESH_WIDTH = 1.6
+PDN_MESH_PITCH = 5.4
+CROSSBAR_HALF_WIDTH = 36.0
+TILE_HOT_PATTERNS = *u_lane* *u_update*
+BUMP_PITCH = 50.0
+BUMP_PAD = 16.0
+
+# scan
+SCAN_ENABLE = scan_en
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_CORE_FIRST = 128
+SCAN_CORE_CHAINS = 12
+SCAN_RING_FIRST = 140
+SCAN_RING_CHAINS = 2
+SCAN_MAX_LENGTH = 400
+RING_CLOCK_PORT = ring_clk
+
+# placement
+PLACE_DENSITY = 0.45
+SETUP_WNS_TARGET = -50
+
+# clock tree
+CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
+CTS_MAX_SKEW = 30
+CLOCK_WIRE_LAYER = M5
+HOLD_MARGIN = 5
+
+# routing
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+MIN_CLOCK_LAYER = M4
+TOP_SUPPLY_LAYER = M9
+ROUTE_LAYER_ADJUSTMENT = 0.25

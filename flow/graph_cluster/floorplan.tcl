@@ -1,0 +1,70 @@
+# Cluster floorplan
+
+# The outline follows from the tile's abstract: four tiles across with a
+# channel between neighbours, and two rows with the spine band between them.
+# The tiles touch the die edge, so the die is the core and has no margin.
+set tile_master [[ord::get_db] findMaster $::env(TILE_MODULE)]
+if {$tile_master eq "NULL"} {
+    flow_fail "floorplan: no view of $::env(TILE_MODULE) was read"
+}
+set tile_width [flow_microns [$tile_master getWidth]]
+set tile_height [flow_microns [$tile_master getHeight]]
+set channel $::env(CHANNEL_WIDTH)
+set spine $::env(SPINE_HEIGHT)
+if {$channel > $::env(MAX_CHANNEL_WIDTH)} {
+    flow_fail "floorplan: channels of $channel um are wider than $::env(MAX_CHANNEL_WIDTH) um"
+}
+set die_width [expr {4 * $tile_width + 3 * $channel}]
+set die_height [expr {2 * $tile_height + $spine}]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+flow_progress [format "floorplan: tile %.2f x %.2f um, channel %.2f um, spine %.2f um, die %.2f x %.2f um" \
+    $tile_width $tile_height $channel $spine $die_width $die_height]
+
+# Place the tiles. The top row (tiles 0 to 3) stands upright with its pin
+# edge down, and the bottom row (tiles 4 to 7) is mirrored about x so that
+# its pin edge faces up. Both rows face the spine.
+set tiles [cluster_tiles]
+if {[llength $tiles] != 8} {
+    flow_fail "floorplan: found [llength $tiles] tiles, not 8"
+}
+set spine_bottom $tile_height
+set spine_top [expr {$tile_height + $spine}]
+set index 0
+foreach tile $tiles {
+    set column [expr {$index % 4}]
+    set x [expr {$column * ($tile_width + $channel)}]
+    if {$index < 4} {
+        set y $spine_top
+        set orientation R0
+    } else {
+        set y 0
+        set orientation MX
+    }
+    place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orientation -exact
+    $tile setPlacementStatus FIRM
+    flow_progress [format "floorplan: %s at (%.2f, %.2f) %s" [$tile getName] $x $y $orientation]
+    incr index
+}
+
+# Cut the rows around the tiles and place taps. The halo keeps the channel
+# cells clear of the tiles' own obstructions on M1 and M2.
+set halo $::env(MACRO_HALO)
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) \
+    -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo
+
+set rows 0
+set spine_rows 0
+foreach row [[flow_block] getRows] {
+    incr rows
+    set y [flow_microns [[$row getBBox] yMin]]
+    if {$y >= $spine_bottom && $y < $spine_top} {
+        incr spine_rows
+    }
+}
+flow_progress "floorplan: $rows row pieces, $spine_rows of them in the spine band"

@@ -1,0 +1,133 @@
+# graph_cluster layout stages
+
+SHELL := /bin/bash
+NUM_THREADS ?= 8
+
+include flow/common/asap7.mk
+include flow/graph_cluster/config.mk
+include tools/tools.mk
+
+BUILD_DIR = build/graph_cluster
+SYNTH_DIR = $(BUILD_DIR)/synth
+FLOW_COMMON = flow/common
+BLOCK_DIR = flow/graph_cluster
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+STAMP = $(FLOW_COMMON)/stamp.sh
+RTL_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_FILELIST) 2>/dev/null)
+TILE_HOT_FILE = $(BUILD_DIR)/tile_hot.tcl
+
+# Variables that the stage scripts read
+FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_LEF SC_LEFS SC_GDS \
+  SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SET_RC_TCL RCX_RULES KLAYOUT_TECH DONT_USE_CELLS \
+  SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT SYNTH_BLACKBOXES \
+  TILE_MODULE TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB TILE_GDS TILE_PLACED_DEF \
+  CHANNEL_WIDTH SPINE_HEIGHT MACRO_HALO TAP_DISTANCE PASS_BAND_HEIGHT PASS_STAGE_WIDTH MAX_CHANNEL_WIDTH \
+  NORTH_PIN_LAYER SOUTH_PIN_LAYER SIDE_PIN_LAYERS PIN_TRACK_STEP \
+  PDN_STRAP_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH PDN_MESH_PITCH CROSSBAR_HALF_WIDTH TILE_HOT_PATTERNS \
+  BUMP_PITCH BUMP_PAD SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CORE_FIRST SCAN_CORE_CHAINS SCAN_RING_FIRST \
+  SCAN_RING_CHAINS SCAN_MAX_LENGTH RING_CLOCK_PORT PLACE_DENSITY SETUP_WNS_TARGET \
+  CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER HOLD_MARGIN \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOP_SUPPLY_LAYER ROUTE_LAYER_ADJUSTMENT
+export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE
+FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
+
+# Inputs of each stage beside the stage before it
+SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
+  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/views.tcl $(SDC_FILE) $(TILE_LEF) $(TILE_SLOW_LIB)
+SYNTH_INPUTS = $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk \
+  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk
+FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
+  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/run_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/regions.tcl \
+  $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(TILE_HOT_FILE))
+PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
+  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/run_place_global.tcl
+PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_place_detail.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl
+ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_route.tcl
+FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_final.tcl \
+  $(FLOW_COMMON)/gds_merge.py $(TILE_GDS)
+
+# stage NAME, inputs, outputs, command
+flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
+  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(FLOW_SETTINGS)"; then :; \
+  elif [ -f $(BUILD_DIR)/$(1).stamp.pending ]; then \
+    { $(4); } && $(STAMP) done $(BUILD_DIR)/$(1).stamp $(1) "$(3)" || { echo "$(1): FAILED"; exit 1; }; \
+  else exit 1; fi
+pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(BLOCK_DIR)/$(4),$(BUILD_DIR)/logs/$(1).log))
+
+.PHONY: synth early-netlist tile-hot floorplan place-global place cts route final power-sources check flat-timing flow_always
+flow_always:
+
+synth: $(BUILD_DIR)/synth.stamp
+floorplan: $(BUILD_DIR)/floorplan.stamp
+place-global: $(BUILD_DIR)/place_global.stamp
+place: $(BUILD_DIR)/place.stamp
+cts: $(BUILD_DIR)/cts.stamp
+route: $(BUILD_DIR)/route.stamp
+final: $(BUILD_DIR)/final.stamp
+
+# The tiles stay black boxes. Where the tile's slow view exists, synthesis
+# reads it last, as a macro, and skips the tile's RTL, so that the top's
+# paths into the tiles are timed. Without it the tile is named a black box
+# and its RTL gives only the ports.
+SYNTH_FILES = $(SYNTH_DIR)/files.f
+$(BUILD_DIR)/synth.stamp: flow_always
+	$(call flow_stage,synth,$(SYNTH_INPUTS) $(wildcard $(TILE_SLOW_LIB)),$(SYNTH_NETLIST), \
+	  if [ -f $(TILE_SLOW_LIB) ]; then \
+	    grep -v '^rtl/tile/' $(RTL_FILELIST) > $(SYNTH_FILES); \
+	    export SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_SLOW_LIB)"; \
+	  else \
+	    cp $(RTL_FILELIST) $(SYNTH_FILES); \
+	  fi; \
+	  export RTL_FILELIST=$(SYNTH_FILES); \
+	  $(synth_command) && tclsh $(FLOW_COMMON)/vt_count.tcl $(SYNTH_NETLIST) $(SLVT_MAX_PCT) | tee $(BUILD_DIR)/reports/synth_vt.txt)
+
+# The netlist that the early sign-off run reads in CI
+early-netlist: $(BUILD_DIR)/synth.stamp
+	@mkdir -p $(BUILD_DIR)/ci
+	cp $(SYNTH_NETLIST) $(BUILD_DIR)/ci/synth.v
+	@echo "early-netlist: $(BUILD_DIR)/ci/synth.v"
+
+# Where the tile's lanes and update buffer sit, from its placement, for the
+# denser straps above them
+tile-hot: $(TILE_HOT_FILE)
+$(TILE_HOT_FILE): $(TILE_PLACED_DEF) $(BLOCK_DIR)/tile_hot.tcl
+	@mkdir -p $(BUILD_DIR)/logs
+	$(call pnr_command,$(BLOCK_DIR)/tile_hot.tcl,$(BUILD_DIR)/logs/tile_hot.log)
+
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp flow_always
+	$(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/1_floorplan.odb,run_floorplan.tcl)
+
+$(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/floorplan.stamp flow_always
+	$(call pnr_stage,place_global,$(PLACE_GLOBAL_INPUTS),$(BUILD_DIR)/2_1_global.odb,run_place_global.tcl)
+
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/place_global.stamp flow_always
+	$(call pnr_stage,place,$(PLACE_INPUTS),$(BUILD_DIR)/2_place.odb $(BUILD_DIR)/2_place.def,run_place_detail.tcl)
+
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
+	$(call pnr_stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/3_cts.odb,run_cts.tcl)
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
+	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,run_route.tcl)
+
+# Database, DEF, netlist, parasitics and GDS with the tiles merged in
+FINAL_OUTPUTS = $(foreach ext,odb def v spef gds,$(BUILD_DIR)/5_final.$(ext))
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
+	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(BLOCK_DIR)/run_final.tcl,$(BUILD_DIR)/logs/final.log) && \
+	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)" \
+	    -rd gds_files="$(SC_GDS) $(TILE_GDS)" -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+
+# The bump feed points for sign-off's drop analysis, on the floorplan's mesh
+power-sources: $(BUILD_DIR)/power_sources.toml
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/floorplan.stamp $(BLOCK_DIR)/power_sources.tcl
+	$(call pnr_command,$(BLOCK_DIR)/power_sources.tcl,$(BUILD_DIR)/logs/power_sources.log)
+
+# The top's own floorplan check, on the detailed placement
+check: $(BUILD_DIR)/place.stamp
+	$(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
+
+# Timing across both levels, from the sign-off runs' netlists and parasitics
+flat-timing:
+	@mkdir -p $(BUILD_DIR)/flat $(BUILD_DIR)/logs
+	$(call pnr_command,scripts/flat_timing.tcl,$(BUILD_DIR)/logs/flat_timing.log)
