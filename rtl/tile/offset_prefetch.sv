@@ -46,16 +46,40 @@ module offset_prefetch
   logic [31:0]                  request_address;
 
   // next active vertex
+  logic [31:0]                  pending_next;
   logic [31:0]                  lowest;
+  logic                         consume;
   logic [4:0]                   next_vertex;
   logic                         next_reuse;
   logic                         stage_start;
   logic                         stage_end;
   logic [5:0]                   row_index;
 
-  // find the next active vertex
-  assign lowest = pending & (~pending + 1'b1);
+  // Keep the lowest pending bit in a register, so that staging starts from
+  // it rather than from the carry chain that finds it.
+  assign consume = !end_due && (stage_start || stage_end);
 
+  always_comb begin
+    if (frontier_load) begin
+      pending_next = frontier_word;
+    end else if (consume) begin
+      pending_next = pending & ~lowest;
+    end else begin
+      pending_next = pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending <= '0;
+      lowest <= '0;
+    end else begin
+      pending <= pending_next;
+      lowest <= pending_next & (~pending_next + 1'b1);
+    end
+  end
+
+  // find the next active vertex
   always_comb begin
     next_vertex = '0;
     for (int i = 0; i < 32; i++) begin
@@ -72,7 +96,7 @@ module offset_prefetch
     if (!request_valid) begin
       if (end_due) begin
         stage_end = 1'b1;
-      end else if (|pending && !vertex_valid[tail]) begin
+      end else if (|lowest && !vertex_valid[tail]) begin
         stage_start = !next_reuse;
         stage_end = next_reuse;
       end
@@ -92,7 +116,6 @@ module offset_prefetch
   // walk the frontier bits
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending <= '0;
       previous_next <= '0;
       previous_valid <= 1'b0;
       end_due <= 1'b0;
@@ -101,7 +124,6 @@ module offset_prefetch
       request_valid <= 1'b0;
       request_slot <= '0;
     end else if (frontier_load) begin
-      pending <= frontier_word;
       previous_valid <= 1'b0;
     end else begin
       if (stage_start || stage_end) begin
@@ -110,8 +132,7 @@ module offset_prefetch
       end else if (request_grant) begin
         request_valid <= 1'b0;
       end
-      if (!end_due && (stage_start || stage_end)) begin
-        pending <= pending & ~lowest;
+      if (consume) begin
         previous_next <= {1'b0, next_vertex} + 6'd1;
         previous_valid <= 1'b1;
         due_vertex <= next_vertex;
@@ -144,7 +165,7 @@ module offset_prefetch
       head <= '0;
     end else begin
       for (int v = 0; v < VERTEX_SLOTS; v++) begin
-        if (!end_due && (stage_start || stage_end) && tail == VERTEX_INDEX_BITS'(v)) begin
+        if (consume && tail == VERTEX_INDEX_BITS'(v)) begin
           vertex_valid[v] <= 1'b1;
           vertex_reuse[v] <= next_reuse;
         end else if (pop && head == VERTEX_INDEX_BITS'(v)) begin
@@ -161,7 +182,7 @@ module offset_prefetch
     for (int v = 0; v < VERTEX_SLOTS; v++) begin
       if (!reset_n) begin
         vertex_index[v] <= '0;
-      end else if (!end_due && (stage_start || stage_end) && tail == VERTEX_INDEX_BITS'(v)) begin
+      end else if (consume && tail == VERTEX_INDEX_BITS'(v)) begin
         vertex_index[v] <= next_vertex;
       end
     end

@@ -38,6 +38,7 @@ module response_router
   logic [CHANNELS-1:0]      changed_hit;
   logic [CHANNELS-1:0]      accepted;
   logic [CHANNELS-1:0]      dropped;
+  logic [CHANNELS-1:0]      dropped_late;
   logic [2:0]               drop_sum;
   logic [8:0]               drop_total;
 
@@ -137,10 +138,20 @@ module response_router
     end
   end
 
+  // Count drops a cycle later, off the acceptance logic. A drop that meets
+  // the start of a phase belongs to the old phase and is not counted.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dropped_late <= '0;
+    end else begin
+      dropped_late <= dropped;
+    end
+  end
+
   always_comb begin
     drop_sum = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      drop_sum = drop_sum + 3'(dropped[c]);
+      drop_sum = drop_sum + 3'(dropped_late[c]);
     end
   end
 
