@@ -5,7 +5,7 @@ package cluster_pkg;
   // sizes
   localparam int TILES = 8;
   localparam int CHANNELS = 4;
-  localparam int GATHER_DEPTH = 12;
+  localparam int GATHER_DEPTH = 16;
   localparam int UPDATE_ENTRIES = 8;
   localparam int SPINE_FIFO_DEPTH = 6;
   localparam int NET_CREDITS = 8;
