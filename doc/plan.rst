@@ -40,7 +40,7 @@ There are no macros. Every queue and buffer is built from flip-flops. The
 sizing parameter is ``GATHER_DEPTH``, the gather-queue entries per lane,
 planned at 12 and allowed from 8 to 16, set after the first synthesis to the
 value whose tile cell count lies nearest 27,400, as long as the in-flight rule
-below holds.
+below holds. It is 16.
 
 Tile
 ----
@@ -78,11 +78,16 @@ In-flight entries
 An entry is held for the round trip at the tile ports plus three cycles (port
 register, queue write, select). The cluster rate of four gathers a cycle over
 eight tiles needs half a gather a cycle per tile, so a tile needs
-``(24 + 3) x 0.5 = 13.5`` entries at the planned 24-cycle round trip. At
-``GATHER_DEPTH`` = 12 a tile has 24, a margin of 1.8. A tile alone at its own
-limit of one gather a cycle would need 27, so it issues 24 cycles in 27. The
-rule for ``GATHER_DEPTH`` is ``2 x GATHER_DEPTH >= 1.25 x (round trip + 3) x
-0.5``, which 8 meets only with 2.5 entries to spare (16 against 13.5).
+``(24 + 3) x 0.5 = 13.5`` entries at the planned 24-cycle round trip. The rule
+for ``GATHER_DEPTH`` is therefore ``2 x GATHER_DEPTH >= 1.25 x 13.5``, which
+every depth from 8 to 16 meets.
+
+``GATHER_DEPTH`` is 16. The first synthesis of the tile (SS, RVT and LVT,
+1,000 ps) gave 15,208 cells at depth 8, 18,042 at 12 and 20,408 at 16, all
+below the estimate of 27,400, and 16 lies nearest it. A tile then has 32
+entries, a margin of 2.4 over the cluster rate. A tile alone at its own limit
+of one gather a cycle needs 27 entries, so it never stalls on a full queue at
+the planned round trip.
 
 Spine
 -----
