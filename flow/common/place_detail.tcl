@@ -12,7 +12,10 @@ flow_dont_use
 flow_set_wires
 estimate_parasitics -placement
 
-# Repair slew, load and fanout, the scan enable's tree among them
+# Put a buffer on every port but the clock, so that no port meets logic
+# directly, then repair slew, load and fanout, the scan enable's tree
+# among them
+buffer_ports -inputs -outputs
 repair_design
 flow_progress "place: design repaired"
 scan_enable_tree $::env(SCAN_ENABLE)

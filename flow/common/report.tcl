@@ -40,6 +40,31 @@ proc report_utilization {} {
     return [expr {100.0 * $area / $core_area}]
 }
 
+# List start, end and slack of each path in a path report, worst first
+proc report_worst_paths {stage paths_file worst_file} {
+    set channel [open $paths_file]
+    set text [read $channel]
+    close $channel
+    set rows {}
+    foreach block [lrange [split [string map [list "Startpoint:" "\x01"] $text] "\x01"] 1 end] {
+        if {[regexp {^\s*(\S+)} $block -> start]
+            && [regexp {Endpoint:\s*(\S+)} $block -> end]
+            && [regexp {(-?[0-9.]+)\s+slack} $block -> slack]} {
+            lappend rows [list $slack $start $end]
+        }
+    }
+    set channel [open $worst_file w]
+    puts $channel "slack_ps\tstart\tend"
+    foreach row $rows {
+        puts $channel [join $row "\t"]
+        lassign $row slack start end
+        if {$slack < 0} {
+            flow_progress "$stage: failing path $start -> $end, slack $slack ps"
+        }
+    }
+    close $channel
+}
+
 # Print and keep the figures of a stage, and its worst paths for the RTL owners
 proc report_stage {stage} {
     set reports $::env(BUILD_DIR)/reports
@@ -65,6 +90,7 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -format end > $reports/${stage}_endpoints.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_paths.txt
     report_tns > $reports/${stage}_tns.txt
+    report_worst_paths $stage $reports/${stage}_paths.txt $reports/${stage}_worst.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 
     flow_progress [format "%s: WNS %.1f ps, TNS %.1f ps, hold %.1f ps, utilization %.1f%%, %d cells (%d flops, %d clock gates, %d buffers), SLVT %.1f%%" \
