@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
+# Open the placement at both corners
 flow_read_platform_corners
 flow_open_stage 2_place
 flow_read_constraints
@@ -11,6 +12,7 @@ flow_dont_use
 flow_set_wires
 estimate_parasitics -placement
 
+# Build the tree
 source $::env(BLOCK_DIR)/clock.tcl
 flow_progress "cts: tree built"
 
@@ -27,6 +29,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Check, report and save
 check_constraints 3_cts
 check_supplies 3_cts
 report_stage 3_cts

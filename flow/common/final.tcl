@@ -4,10 +4,12 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
+# Open the routed layout
 flow_read_platform
 flow_open_stage 4_route
 flow_dont_use
 
+# Fill and connect
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -17,7 +19,7 @@ check_supplies 5_final
 flow_save_stage 5_final
 write_abstract_lef $::env(BUILD_DIR)/5_final.lef
 
-# Extract, and time the final layout
+# Extract and time the final layout
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/5_final.spef

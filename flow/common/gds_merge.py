@@ -1,6 +1,4 @@
 # GDS merge of the final DEF and the cell layouts
-#   klayout -zz -rd input_def=F -rd output_gds=F -rd tech_file=LYT -rd lef_files="..." \
-#     -rd gds_files="..." -rd top_name=NAME -r gds_merge.py
 import sys
 
 import pya

@@ -5,6 +5,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 
+# Open the global placement
 flow_read_platform
 flow_open_stage 2_1_global
 flow_read_constraints
@@ -20,11 +21,13 @@ repair_design
 flow_progress "place: design repaired"
 scan_enable_tree $::env(SCAN_ENABLE)
 
+# Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Check, report and save
 check_constraints 2_place
 check_supplies 2_place
 report_stage 2_place

@@ -5,6 +5,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
+# Open the floorplan
 flow_read_platform
 flow_open_stage 1_floorplan
 flow_read_constraints
@@ -15,6 +16,7 @@ flow_set_wires
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 flow_progress "place: first placement done"
 
+# Stitch the chains by location
 scan_stitch_chains $::env(SCAN_CHAINS) $::env(SCAN_MAX_LENGTH) \
     $::env(SCAN_IN) $::env(SCAN_OUT) $::env(BUILD_DIR)/scan_chains.txt
 
@@ -26,6 +28,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_belo
 estimate_parasitics -placement
 flow_progress "place: timing-driven placement done"
 
+# Check and save
 check_constraints 2_1_global
 check_supplies 2_1_global 1
 flow_save_stage 2_1_global

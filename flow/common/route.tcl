@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
+# Open the clock tree stage at both corners
 flow_read_platform_corners
 flow_open_stage 3_cts
 set ::clock_tree_built 1
@@ -25,6 +26,7 @@ detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/4_route_congestion_after_repair.rpt
 
+# Route, and count what the router leaves
 set drc_report $::env(BUILD_DIR)/reports/4_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 flow_progress "route: detailed routing done"
@@ -40,6 +42,7 @@ if {$violations > 0} {
     flow_fail "route: $violations routing violations remain, see $drc_report"
 }
 
+# Check, report and save
 estimate_parasitics -global_routing
 check_constraints 4_route
 check_supplies 4_route

@@ -1,16 +1,13 @@
 #!/bin/bash
 # Stage stamps by content
-#   stamp.sh check STAMP NAME "INPUT FILES" "OUTPUT FILES" "SETTINGS"
-#     exits 0 if the stamp holds the sum of the inputs and settings and every
-#     output exists, else 1, leaving the new sum in STAMP.pending
-#   stamp.sh done STAMP NAME "OUTPUT FILES"
-#     checks the outputs and turns STAMP.pending into STAMP
 set -uo pipefail
 
 action=$1
 stamp=$2
 name=$3
 
+# Compare the sum of the inputs and settings with the stamp, and leave a
+# new sum pending when the stage has to run
 if [ "$action" = check ]; then
     rm -f "$stamp.pending"
     inputs=$4
@@ -40,6 +37,7 @@ if [ "$action" = check ]; then
     exit 1
 fi
 
+# Stamp the stage once it has written its outputs
 outputs=$4
 read -r sum start < "$stamp.pending"
 for file in $outputs; do

@@ -2,9 +2,11 @@
 
 source $::env(FLOW_COMMON)/setup.tcl
 
-# One corner a session: with several loaded, every view takes the slow
-# corner's clock-to-output
+# Write one corner in each session. With several corners loaded, every
+# view would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
+
+# Read the corner's libraries and the final layout
 set libraries [dict create slow SLOW_LIB_FILES typical TYPICAL_LIB_FILES fast FAST_LIB_FILES]
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) {
@@ -22,6 +24,7 @@ flow_read_constraints
 set_propagated_clock [all_clocks]
 read_spef $::env(BUILD_DIR)/5_final.spef
 
+# Write the view
 file mkdir $::env(BUILD_DIR)/views
 set view $::env(BUILD_DIR)/views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view

@@ -1,21 +1,7 @@
 # Tile floorplan
 
-# The core is square and sized for the cells after the scan swap and for the
-# taps at CORE_UTILIZATION. Its side is a whole number of row pairs, so that
-# the rails keep their order in the mirrored (MX) copies of the bottom row.
-proc tile_cell_area {} {
-    set area 0.0
-    foreach inst [[flow_block] getInsts] {
-        set master [$inst getMaster]
-        set twin [scan_twin [$master getName]]
-        if {$twin ne ""} {
-            set master [[ord::get_db] findMaster $twin]
-        }
-        set area [expr {$area + [flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
-    }
-    return $area
-}
-
+# Size a square core for the cells and taps at CORE_UTILIZATION, in whole
+# row pairs, so that the rails keep their order in the mirrored (MX) copies
 proc tile_core_side {area} {
     set pair [expr {2 * $::env(ROW_HEIGHT)}]
     set side [expr {sqrt($area / ($::env(CORE_UTILIZATION) / 100.0))}]
@@ -45,12 +31,21 @@ proc tile_taps {} {
     return $area
 }
 
-set cell_area [tile_cell_area]
+# Count each plain flop at the area of its scan twin
+set cell_area 0.0
+foreach inst [[flow_block] getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
+}
+
+# Size the core for the cells, then again with the taps
 set side [tile_core_side $cell_area]
 tile_initialize $side
 set tap_area [tile_taps]
-
-# Size the core again with the taps, which take about one point of it
 set resized [tile_core_side [expr {$cell_area + $tap_area}]]
 if {$resized != $side} {
     foreach inst [[flow_block] getInsts] {

@@ -1,12 +1,7 @@
 # Tile pins
 
-# Every signal pin lies on the south edge, which faces the spine. The groups
-# follow the spine's order below the tile: request, response channels 0 and
-# 1, clock and reset, chunk and configuration, channels 2 and 3, scan. The
-# clock group is centred on the edge, and the groups on either side are
-# spread at one pitch out from it. Pins alternate between M3 and M5 and sit
-# on their layer's tracks.
-
+# Group the ports by function, in the order of the spine below the south
+# edge, with the clock group at the centre of the edge
 set pin_groups {
     left {
         request {req_valid req_flit* req_credit}
@@ -25,7 +20,7 @@ set pin_groups {
     }
 }
 
-# Bus bits in index order; a scan output follows the input of its chain
+# Order bus bits by index, each scan output after the input of its chain
 proc pin_order {names} {
     set keyed {}
     foreach name $names {
@@ -75,7 +70,7 @@ if {[llength $left_over] > 0} {
     flow_fail "pins: no group holds [join $left_over {, }]"
 }
 
-# One pitch for both halves, set by the fuller one
+# Spread both halves at one pitch, set by the fuller one
 set die_box [$block getDieArea]
 set die_width [flow_microns [$die_box xMax]]
 set edge_y [flow_microns [$die_box yMin]]
