@@ -1,0 +1,56 @@
+# Project checks beyond sign-off
+
+LEVEL ?= dae_tile
+CHECK_LEVELS = dae_tile graph_cluster
+TILE_LEVEL = dae_tile
+CHECKS_THREADS ?= 4
+CHECKS_DIR ?= build/checks
+
+-include tools/checks.mk
+
+check_level = $(if $(filter $(LEVEL),$(CHECK_LEVELS)),,$(error LEVEL must be one of $(CHECK_LEVELS), not '$(LEVEL)'))
+
+# Newest netlist of a level from global placement on, so that it matches
+# the chain file that global placement writes
+newest_netlist = $(firstword $(shell ls -t build/$(1)/[2-5]_*.v 2>/dev/null) build/$(1)/2_1_global.v)
+
+# Kit cell models. dff.v defines the SEQ file's flops a second time.
+ASAP7_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+ASAP7_CELL_MODELS = $(filter-out %/dff.v,$(wildcard $(ASAP7_MODEL_DIR)/*.v))
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(call newest_netlist,$(LEVEL))
+SCAN_TILE_NETLIST ?= $(call newest_netlist,$(TILE_LEVEL))
+SCAN_DIR = $(CHECKS_DIR)/scan/$(LEVEL)
+scan_tile_args = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--tile-netlist $(SCAN_TILE_NETLIST) \
+  --tile-chains build/$(TILE_LEVEL)/scan_chains.txt --tile-module $(TILE_LEVEL))
+
+scan-check:
+	$(check_level)
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift/scan_check.py prepare --netlist $(SCAN_NETLIST) \
+	  --chains build/$(LEVEL)/scan_chains.txt $(scan_tile_args) --out $(SCAN_DIR)
+	@echo "scan: simulating the shift, log in $(SCAN_DIR)/shift.log"
+	@$(call scan_sim_command,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log)
+	python3 scripts/scan_shift/scan_check.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log
+
+# virus against sustained workload, from two sign-off power runs
+VIRUS_RATIO_MIN = 1.3
+POWER_RUN_VARIABLE = power_run
+
+power-ratio:
+	$(check_level)
+	python3 scripts/power_ratio.py --level $(LEVEL) --config signoff/$(LEVEL).toml \
+	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
+	  --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
+
+# drop maps from the last whole sign-off run of a level
+IR_NETS = VDD VSS
+IR_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+
+ir-maps:
+	$(check_level)
+	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(LEVEL).limits.toml \
+	  --liberty $(firstword $(SLOW_LIB_FILES)) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)
+
+.PHONY: scan-check power-ratio ir-maps
