@@ -147,19 +147,19 @@ set test_controls [get_ports {test_mode scan_en}]
 set core_test_budget [expr {0.4 * $clk_period}]
 set ring_test_budget [expr {0.4 * $ring_period}]
 
-set_input_delay -clock clk -max $core_test_budget [get_ports $scan_core_in]
-set_input_delay -clock clk -min 0 [get_ports $scan_core_in]
-set_output_delay -clock clk -max $core_test_budget [get_ports $scan_core_out]
-set_output_delay -clock clk -min 0 [get_ports $scan_core_out]
-set_input_delay -clock ring_clk -max $ring_test_budget [get_ports $scan_ring_in]
-set_input_delay -clock ring_clk -min 0 [get_ports $scan_ring_in]
-set_output_delay -clock ring_clk -max $ring_test_budget [get_ports $scan_ring_out]
-set_output_delay -clock ring_clk -min 0 [get_ports $scan_ring_out]
+set_input_delay {*}$core_outside -max $core_test_budget [get_ports $scan_core_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $scan_core_in]
+set_output_delay {*}$core_outside -max $core_test_budget [get_ports $scan_core_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $scan_core_out]
+set_input_delay {*}$ring_outside -max $ring_test_budget [get_ports $scan_ring_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $scan_ring_in]
+set_output_delay {*}$ring_outside -max $ring_test_budget [get_ports $scan_ring_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $scan_ring_out]
 
-set_input_delay -clock clk -max $core_test_budget $test_controls
-set_input_delay -clock clk -min 0 $test_controls
-set_input_delay -clock ring_clk -max $ring_test_budget -add_delay $test_controls
-set_input_delay -clock ring_clk -min 0 -add_delay $test_controls
+set_input_delay {*}$core_outside -max $core_test_budget $test_controls
+set_input_delay {*}$core_outside -min 0 $test_controls
+set_input_delay {*}$ring_outside -max $ring_test_budget -add_delay $test_controls
+set_input_delay {*}$ring_outside -min 0 -add_delay $test_controls
 
 # In the flow's own mode test_mode and scan_en are left free at the
 # functional periods, but they only change while the clocks run at the
