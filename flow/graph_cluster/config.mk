@@ -41,7 +41,7 @@ PDN_M7_WIDTH = 0.544
 PDN_MESH_WIDTH = 1.6
 PDN_MESH_PITCH = 5.4
 CROSSBAR_HALF_WIDTH = 36.0
-TILE_HOT_PATTERNS = *u_lane* *u_update*
+TILE_HOT_PATTERNS = *u_exec_lane* *u_update_buffer*
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
 
@@ -58,6 +58,7 @@ RING_CLOCK_PORT = ring_clk
 
 # placement
 PLACE_DENSITY = 0.45
+MAX_ROW_UTILIZATION = 60
 SETUP_WNS_TARGET = -50
 
 # clock tree

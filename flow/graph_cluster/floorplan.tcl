@@ -50,21 +50,23 @@ foreach tile $tiles {
     incr index
 }
 
-# Cut the rows around the tiles and place taps. The halo keeps the channel
-# cells clear of the tiles' own obstructions on M1 and M2.
+# Keep rows in the spine band alone, so that the channels stay plain. The
+# top crosses a tile only on M7, which runs upright, so a cell in a channel
+# could be reached from the pins above the tiles only through the channel's
+# own few horizontal tracks. The halo keeps the spine's cells clear of the
+# tiles' obstructions on M1 and M2.
+foreach row [[flow_block] getRows] {
+    set box [$row getBBox]
+    if {[flow_microns [$box yMin]] < $tile_height || [flow_microns [$box yMax]] > $tile_height + $spine} {
+        odb::dbRow_destroy $row
+    }
+}
 set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
 
-set rows 0
-set spine_rows 0
-foreach row [[flow_block] getRows] {
-    incr rows
-    set y [flow_microns [[$row getBBox] yMin]]
-    if {$y >= $spine_bottom && $y < $spine_top} {
-        incr spine_rows
-    }
-}
-flow_progress "floorplan: $rows row pieces, $spine_rows of them in the spine band"
+set rows [llength [[flow_block] getRows]]
+flow_progress [format "floorplan: %d rows in the spine band from y = %.2f to %.2f um" \
+    $rows [expr {$spine_bottom + $halo}] [expr {$spine_top - $halo}]]

@@ -36,9 +36,10 @@ proc pin_find {patterns} {
 }
 
 # Track positions of a layer across its own direction, less those within a
-# strap's reach at the given edge
-proc pin_free_tracks {layer_name edge} {
-    global block tech die_width die_height pin_length
+# strap's reach. A strap may stop short of the die edge, but a pin's wire
+# runs on along its track and has no other layer to step aside on.
+proc pin_free_tracks {layer_name} {
+    global block tech
     set layer [$tech findLayer $layer_name]
     set grid [$block findTrackGrid $layer]
     set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
@@ -59,22 +60,14 @@ proc pin_free_tracks {layer_name edge} {
                 set x1 [flow_microns [$box xMax]]
                 set y0 [flow_microns [$box yMin]]
                 set y1 [flow_microns [$box yMax]]
-                set near [switch $edge {
-                    north {expr {$y1 >= $die_height - $pin_length}}
-                    south {expr {$y0 <= $pin_length}}
-                    west {expr {$x0 <= $pin_length}}
-                    east {expr {$x1 >= $die_width - $pin_length}}
-                }]
-                if {$near} {
-                    # Wide straps ask for more than the layer's least spacing
-                    set width [expr {min([$box getDX], [$box getDY])}]
-                    set length [expr {max([$box getDX], [$box getDY])}]
-                    set reach [expr {[flow_microns [$layer getSpacing $width $length]] + $half_pin}]
-                    if {$vertical} {
-                        lappend blocked [list [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
-                    } else {
-                        lappend blocked [list [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
-                    }
+                # Wide straps ask for more than the layer's least spacing
+                set width [expr {min([$box getDX], [$box getDY])}]
+                set length [expr {max([$box getDX], [$box getDY])}]
+                set reach [expr {[flow_microns [$layer getSpacing $width $length]] + $half_pin}]
+                if {$vertical} {
+                    lappend blocked [list [expr {$x0 - $reach}] [expr {$x1 + $reach}]]
+                } else {
+                    lappend blocked [list [expr {$y0 - $reach}] [expr {$y1 + $reach}]]
                 }
             }
         }
@@ -110,10 +103,10 @@ proc pin_place {names edge layers first step} {
         if {$name eq ""} {
             continue
         }
-        if {![dict exists $::free_tracks $layer_name,$edge]} {
-            dict set ::free_tracks $layer_name,$edge [pin_free_tracks $layer_name $edge]
+        if {![dict exists $::free_tracks $layer_name]} {
+            dict set ::free_tracks $layer_name [pin_free_tracks $layer_name]
         }
-        set tracks [dict get $::free_tracks $layer_name,$edge]
+        set tracks [dict get $::free_tracks $layer_name]
         set best ""
         foreach track $tracks {
             if {[dict exists $taken $layer_name,$edge,$track]} {

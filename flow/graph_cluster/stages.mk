@@ -25,7 +25,7 @@ FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_
   NORTH_PIN_LAYER SOUTH_PIN_LAYER SIDE_PIN_LAYERS PIN_TRACK_STEP \
   PDN_STRAP_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH PDN_MESH_PITCH CROSSBAR_HALF_WIDTH TILE_HOT_PATTERNS \
   BUMP_PITCH BUMP_PAD SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CORE_FIRST SCAN_CORE_CHAINS SCAN_RING_FIRST \
-  SCAN_RING_CHAINS SCAN_MAX_LENGTH RING_CLOCK_PORT PLACE_DENSITY SETUP_WNS_TARGET \
+  SCAN_RING_CHAINS SCAN_MAX_LENGTH RING_CLOCK_PORT PLACE_DENSITY MAX_ROW_UTILIZATION SETUP_WNS_TARGET \
   CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER HOLD_MARGIN \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOP_SUPPLY_LAYER ROUTE_LAYER_ADJUSTMENT
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE
@@ -115,8 +115,8 @@ FINAL_OUTPUTS = $(foreach ext,odb def v spef gds,$(BUILD_DIR)/5_final.$(ext))
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(BLOCK_DIR)/run_final.tcl,$(BUILD_DIR)/logs/final.log) && \
 	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \
-	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(TILE_LEF)" \
-	    -rd gds_files="$(SC_GDS) $(TILE_GDS)" -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(abspath $(TILE_LEF))" \
+	    -rd gds_files="$(SC_GDS) $(abspath $(TILE_GDS))" -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
 
 # The bump feed points for sign-off's drop analysis, on the floorplan's mesh
 power-sources: $(BUILD_DIR)/power_sources.toml
@@ -127,7 +127,17 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/floorplan.stamp $(BLOCK_DIR)/power
 check: $(BUILD_DIR)/place.stamp
 	$(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
 
-# Timing across both levels, from the sign-off runs' netlists and parasitics
+# Timing across both levels, in every mode, from each level's final
+# netlist and parasitics. Sign-off's own netlists and parasitics can stand
+# in for the flow's, by these four variables.
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/5_final.v
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/5_final.spef
+FLAT_TILE_NETLIST ?= build/dae_tile/5_final.v
+FLAT_TILE_SPEF ?= build/dae_tile/5_final.spef
+export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF
 flat-timing:
 	@mkdir -p $(BUILD_DIR)/flat $(BUILD_DIR)/logs
-	$(call pnr_command,scripts/flat_timing.tcl,$(BUILD_DIR)/logs/flat_timing.log)
+	@status=0; for mode in func shift capture; do \
+	  export SIGNOFF_MODE=$$mode; \
+	  $(call pnr_command,scripts/flat_timing.tcl,$(BUILD_DIR)/logs/flat_timing_$$mode.log) || status=1; \
+	done; exit $$status
