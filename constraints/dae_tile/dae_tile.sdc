@@ -11,6 +11,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {flow func shift capture}} {
+    error "dae_tile.sdc: no mode $mode"
+}
 
 # Timing views are written without the port drivers, or every arc of the
 # view would carry the driver's delay into the top.
