@@ -37,11 +37,6 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# The ring_clk domain holds only the pass-through pipeline and its own reset
-# synchronizer, and no data path runs between it and clk. The two clocks
-# come from unrelated sources, so no phase between them is defined.
-set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks ring_clk]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -169,4 +164,13 @@ set_input_delay {*}$ring_outside -min 0 -add_delay $test_controls
 if {$mode eq "flow"} {
     set_multicycle_path -setup 10 -from $test_controls
     set_multicycle_path -hold 9 -from $test_controls
+}
+
+# The ring_clk domain holds only the pass-through pipeline and its own reset
+# synchronizer, and no data path runs between it and clk. Only the flow's own
+# mode has paths from one clock to the other, from the delays that test_mode
+# and scan_en carry on both. The clocks come from unrelated sources, so cut
+# those. The sign-off modes hold both ports constant and have none to cut.
+if {$mode eq "flow"} {
+    set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks ring_clk]
 }
