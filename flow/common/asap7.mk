@@ -26,8 +26,9 @@ SLOW_LIB_FILES = $(call asap7_libs,SS)
 FAST_LIB_FILES = $(call asap7_libs,FF)
 TYPICAL_LIB_FILES = $(call asap7_libs,TT)
 
-# Cells that the platform bars to ease congestion, and the flops that have
-# no scan twin (DFFHQx4), no rising edge or an asynchronous control
+# Bar the cells that the platform bars to ease congestion, and the flops
+# and latches that have no scan twin: DFFHQx4, the falling-edge flops, the
+# flops with an asynchronous set or reset, and the latches
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 SITE = asap7sc7p5t

@@ -31,4 +31,9 @@ estimate_parasitics -placement
 check_constraints 2_place
 check_supplies 2_place
 report_stage 2_place
+if {[sta::worst_slack -max] < $::env(SETUP_WNS_TARGET)} {
+    flow_progress "place: setup misses the placement target of $::env(SETUP_WNS_TARGET) ps, see the worst paths above"
+} else {
+    flow_progress "place: setup meets the placement target of $::env(SETUP_WNS_TARGET) ps"
+}
 flow_save_stage 2_place
