@@ -13,12 +13,13 @@ TILE_SLOW_LIB ?= build/dae_tile/views/dae_tile_slow.lib
 TILE_FAST_LIB ?= build/dae_tile/views/dae_tile_fast.lib
 TILE_TYPICAL_LIB ?= build/dae_tile/views/dae_tile_typical.lib
 TILE_PLACED_DEF ?= build/dae_tile/2_place.def
+TILE_SYNTH_NETLIST ?= build/dae_tile/synth/dae_tile.v
+TILE_RTL_DIR = rtl/tile
 
 # synthesis
 ASAP7_VT = LVT RVT SLVT
 SLVT_MAX_PCT = 32
 SYNTH_EFFORT ?= medium
-SYNTH_BLACKBOXES = $(TILE_MODULE)
 
 # floorplan
 CHANNEL_WIDTH = 9.72

@@ -19,8 +19,9 @@ TILE_HOT_FILE = $(BUILD_DIR)/tile_hot.tcl
 # Variables that the stage scripts read
 FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_LEF SC_LEFS SC_GDS \
   SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SET_RC_TCL RCX_RULES KLAYOUT_TECH DONT_USE_CELLS \
-  SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT SYNTH_BLACKBOXES \
+  SITE ROW_HEIGHT TAP_CELL FILL_CELLS SLVT_MAX_PCT SYNTH_EFFORT \
   TILE_MODULE TILE_LEF TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB TILE_GDS TILE_PLACED_DEF \
+  TILE_SYNTH_NETLIST TILE_RTL_DIR \
   CHANNEL_WIDTH SPINE_HEIGHT MACRO_HALO TAP_DISTANCE PASS_BAND_HEIGHT PASS_STAGE_WIDTH MAX_CHANNEL_WIDTH \
   NORTH_PIN_LAYER SOUTH_PIN_LAYER SIDE_PIN_LAYERS PIN_TRACK_STEP \
   PDN_STRAP_PITCH PDN_M7_WIDTH PDN_MESH_WIDTH PDN_MESH_PITCH CROSSBAR_HALF_WIDTH TILE_HOT_PATTERNS \
@@ -35,7 +36,7 @@ FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
   $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/views.tcl $(SDC_FILE) $(TILE_LEF) $(TILE_SLOW_LIB)
 SYNTH_INPUTS = $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk \
-  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk
+  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/tile_box.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
   $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/run_floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/regions.tcl \
   $(BLOCK_DIR)/pdn.tcl $(BLOCK_DIR)/pins.tcl $(wildcard $(TILE_HOT_FILE))
@@ -66,20 +67,23 @@ cts: $(BUILD_DIR)/cts.stamp
 route: $(BUILD_DIR)/route.stamp
 final: $(BUILD_DIR)/final.stamp
 
-# The tiles stay black boxes. Where the tile's slow view exists, synthesis
-# reads it last, as a macro, and skips the tile's RTL, so that the top's
-# paths into the tiles are timed. Without it the tile is named a black box
-# and its RTL gives only the ports.
+# The tiles stay instances of a macro. Synthesis reads the tile's slow view
+# last, as a macro, and leaves out the tile's RTL, so that the top's paths
+# into the tiles are timed. Before the tile has views, as in CI, a view with
+# the tile's pins alone, taken from its synthesized netlist, stands in.
 SYNTH_FILES = $(SYNTH_DIR)/files.f
+TILE_BOX_LIB = $(BUILD_DIR)/tile_box.lib
 $(BUILD_DIR)/synth.stamp: flow_always
-	$(call flow_stage,synth,$(SYNTH_INPUTS) $(wildcard $(TILE_SLOW_LIB)),$(SYNTH_NETLIST), \
+	$(call flow_stage,synth,$(SYNTH_INPUTS) $(wildcard $(TILE_SLOW_LIB) $(TILE_SYNTH_NETLIST)),$(SYNTH_NETLIST), \
 	  if [ -f $(TILE_SLOW_LIB) ]; then \
-	    grep -v '^rtl/tile/' $(RTL_FILELIST) > $(SYNTH_FILES); \
-	    export SLOW_LIB_FILES="$(SLOW_LIB_FILES) $(TILE_SLOW_LIB)"; \
+	    tile_view=$(TILE_SLOW_LIB); \
+	  elif [ -f $(TILE_SYNTH_NETLIST) ]; then \
+	    tclsh $(BLOCK_DIR)/tile_box.tcl $(TILE_SYNTH_NETLIST) $(TILE_BOX_LIB) $(TILE_MODULE) && tile_view=$(TILE_BOX_LIB); \
 	  else \
-	    cp $(RTL_FILELIST) $(SYNTH_FILES); \
-	  fi; \
-	  export RTL_FILELIST=$(SYNTH_FILES); \
+	    echo "synth: FAILED: neither $(TILE_SLOW_LIB) nor $(TILE_SYNTH_NETLIST) exists so synthesize the tile first"; false; \
+	  fi && \
+	  grep -v '^$(TILE_RTL_DIR)/' $(RTL_FILELIST) > $(SYNTH_FILES) && \
+	  export SLOW_LIB_FILES="$(SLOW_LIB_FILES) $$tile_view" RTL_FILELIST=$(SYNTH_FILES) && \
 	  $(synth_command) && tclsh $(FLOW_COMMON)/vt_count.tcl $(SYNTH_NETLIST) $(SLVT_MAX_PCT) | tee $(BUILD_DIR)/reports/synth_vt.txt)
 
 # The netlist that the early sign-off run reads in CI
