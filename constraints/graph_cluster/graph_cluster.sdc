@@ -12,6 +12,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {flow func shift capture}} {
+    error "graph_cluster.sdc: no mode $mode, only func, shift and capture"
+}
 
 #
 # clk
