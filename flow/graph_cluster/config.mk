@@ -22,13 +22,21 @@ SLVT_MAX_PCT = 32
 SYNTH_EFFORT ?= medium
 
 # floorplan
+# The channel is 180 sites, the widest whole number of sites under 10 um.
+# The spine band is 93 row pairs. About 950 wires cross its middle, and
+# 50 um holds 1,041 M4 and 781 M6 tracks, so they take about 52%. With the
+# 82.08 um tile the die is 4 x 82.08 + 3 x 9.72 = 357.48 um wide and
+# 2 x 82.08 + 50.22 = 214.38 um high.
 CHANNEL_WIDTH = 9.72
 SPINE_HEIGHT = 50.22
+MAX_CHANNEL_WIDTH = 10.0
 MACRO_HALO = 0.54
 TAP_DISTANCE = 25
+
+# The pass-through band holds the bus's 259 west pins at 0.064 um, 16.6 um
+# in all, and each stage's 258 flops at about a quarter of the region.
 PASS_BAND_HEIGHT = 17.28
 PASS_STAGE_WIDTH = 16.2
-MAX_CHANNEL_WIDTH = 10.0
 
 # pins
 NORTH_PIN_LAYER = M7
@@ -37,6 +45,8 @@ SIDE_PIN_LAYERS = M4 M6
 PIN_TRACK_STEP = 5
 
 # power grid
+# M7 straps repeat every 5.4 um, one VDD and one VSS, and every 2.7 um where
+# dense. The M8 and M9 mesh takes a third of each layer for each net.
 PDN_STRAP_PITCH = 5.4
 PDN_M7_WIDTH = 0.544
 PDN_MESH_WIDTH = 1.6
@@ -58,6 +68,8 @@ SCAN_MAX_LENGTH = 400
 RING_CLOCK_PORT = ring_clk
 
 # placement
+# The spine's rows are about a fifth full, since the band is sized by its
+# wires, so the target density only keeps the regions from packing tight.
 PLACE_DENSITY = 0.45
 MAX_ROW_UTILIZATION = 60
 SETUP_WNS_TARGET = -50
