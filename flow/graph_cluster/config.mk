@@ -46,7 +46,7 @@ PIN_TRACK_STEP = 5
 
 # power grid
 # M7 straps repeat every 5.4 um, one VDD and one VSS, and every 2.7 um where
-# dense. The M8 and M9 mesh takes a third of each layer for each net.
+# dense. The M8 and M9 mesh gives each net 30% of each layer.
 PDN_STRAP_PITCH = 5.4
 PDN_M7_WIDTH = 0.544
 PDN_MESH_WIDTH = 1.6
