@@ -44,7 +44,8 @@ set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
 result tile_count [expr {[llength $tiles] == 8}] "[llength $tiles] tiles"
 
 # Check rows and orientation: tiles 0 to 3 on top, upright, and 4 to 7 at
-# the bottom, mirrored about x, each row from left to right
+# the bottom, mirrored about x, each row from left to right. The bottom row
+# may stand up to one M4 pitch off the die edge.
 set tile_width [microns [[[lindex $tiles 0] getMaster] getWidth]]
 set tile_height [microns [[[lindex $tiles 0] getMaster] getHeight]]
 set spine_bottom $tile_height
@@ -56,7 +57,8 @@ foreach tile $tiles {
     set top [expr {$index < 4}]
     set want_orient [expr {$top ? "R0" : "MX"}]
     set want_y [expr {$top ? $spine_top : 0.0}]
-    if {[$tile getOrient] ne $want_orient || abs([microns [$box yMin]] - $want_y) > 0.001} {
+    set lift [expr {[microns [$box yMin]] - $want_y}]
+    if {[$tile getOrient] ne $want_orient || $lift < -0.001 || $lift > ($top ? 0.001 : 0.048)} {
         lappend wrong "[$tile getName] [$tile getOrient] at y = [microns [$box yMin]]"
     }
     if {$index % 4 > 0} {

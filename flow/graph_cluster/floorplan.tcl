@@ -33,6 +33,24 @@ if {[llength $tiles] != 8} {
 }
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine}]
+
+# Raise the bottom row off the die edge by less than one M4 track, so that
+# its pin edge stands as far from the nearest M4 track inside the pins as
+# the top row's does. Otherwise the router ends wires on the track at the
+# pins' inner end, and the wire end reaches into the tile's obstructions.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_grid [[flow_block] findTrackGrid $m4]
+set m4_offset [flow_microns [lindex [$m4_grid getGridY] 0]]
+set m4_pitch [expr {[flow_microns [lindex [$m4_grid getGridY] 1]] - $m4_offset}]
+set top_inset [expr {$m4_offset + ceil(($spine_top - $m4_offset) / $m4_pitch - 1e-6) * $m4_pitch - $spine_top}]
+set bottom_lift [expr {fmod($m4_offset + $top_inset - $tile_height, $m4_pitch)}]
+if {$bottom_lift < 0} {
+    set bottom_lift [expr {$bottom_lift + $m4_pitch}]
+}
+set bottom_lift [expr {round($bottom_lift * 1000) / 1000.0}]
+flow_progress [format "floorplan: bottom row raised %.3f um, so both rows' pins stand %.3f um from an M4 track" \
+    $bottom_lift $top_inset]
+
 set index 0
 foreach tile $tiles {
     set column [expr {$index % 4}]
@@ -41,7 +59,7 @@ foreach tile $tiles {
         set y $spine_top
         set orientation R0
     } else {
-        set y 0
+        set y $bottom_lift
         set orientation MX
     }
     place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orientation -exact
@@ -53,20 +71,22 @@ foreach tile $tiles {
 # Keep rows in the spine band alone, so that the channels stay plain. The
 # top crosses a tile only on M7, which runs upright, so a cell in a channel
 # could be reached from the pins above the tiles only through the channel's
-# own few horizontal tracks. The halo keeps the spine's cells clear of the
-# tiles' obstructions on M1 and M2.
+# own few horizontal tracks. The halo keeps the spine's cells and straps
+# clear of the tiles' pins, so that wires can turn into them.
+set halo $::env(MACRO_HALO)
+set rows_bottom [expr {$tile_height + $bottom_lift + $halo}]
+set rows_top [expr {$spine_top - $halo}]
 foreach row [[flow_block] getRows] {
     set box [$row getBBox]
-    if {[flow_microns [$box yMin]] < $tile_height || [flow_microns [$box yMax]] > $tile_height + $spine} {
+    if {[flow_microns [$box yMin]] < $rows_bottom - 1e-6 || [flow_microns [$box yMax]] > $rows_top + 1e-6} {
         odb::dbRow_destroy $row
     }
 }
-set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) \
     -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
 
 set rows [llength [[flow_block] getRows]]
-flow_progress [format "floorplan: %d rows in the spine band from y = %.2f to %.2f um" \
-    $rows [expr {$spine_bottom + $halo}] [expr {$spine_top - $halo}]]
+flow_progress [format "floorplan: %d rows in the spine band between y = %.2f and %.2f um" \
+    $rows $rows_bottom $rows_top]

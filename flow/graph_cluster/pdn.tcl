@@ -21,7 +21,7 @@ add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -o
 set pitch $::env(PDN_STRAP_PITCH)
 set m7_width $::env(PDN_M7_WIDTH)
 set m7_spacing [expr {$pitch / 2 - $m7_width}]
-set m7_offset 1.35
+set m7_offset $::env(PDN_M7_OFFSET)
 add_pdn_stripe -grid cluster -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $pitch -offset $m7_offset
 
@@ -78,8 +78,118 @@ add_pdn_connect -grid cluster -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid cluster -layers {M7 M8}
 add_pdn_connect -grid cluster -layers {M8 M9} -cut_pitch 0.114
 
-# Join the M7 straps to every tile's M6 supply pins
-define_pdn_grid -macro -cells $::env(TILE_MODULE) -name tiles -voltage_domains CORE -grid_over_boundary
+# Join the M7 straps to every tile's M6 supply pins. The halo reaches over
+# half of each channel, so that the channels, which hold no cells, get no
+# M5 and M6 straps. Such a strap would run into the tile to meet an M7
+# strap, and its vias would overlap those of the tile's own pins. Above and
+# below, the halo matches the rows' own, and keeps the spine's M5 straps off
+# the band where wires turn into the tiles' pins.
+set channel_half [expr {$::env(CHANNEL_WIDTH) / 2 + 0.1}]
+set halo $::env(MACRO_HALO)
+define_pdn_grid -macro -cells $::env(TILE_MODULE) -name tiles -voltage_domains CORE -grid_over_boundary \
+    -halo [list $channel_half $halo $channel_half $halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# Where a tile's own M6 wiring runs beside one of its supply pins, the grid
+# generator splits the V6 array there into pieces that stand closer than the
+# cut spacing allows. Keep the widest piece of each split array.
+proc cluster_trim_split_vias {} {
+    set removed 0
+    foreach net_name {VDD VSS} {
+        set arrays {}
+        foreach swire [[[flow_block] findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || ![string match via6_7_* [[$box getBlockVia] getName]]} {
+                    continue
+                }
+                set columns [[[$box getBlockVia] getViaParams] getNumCutCols]
+                lappend arrays [list [$box yMin] [$box xMin] [$box xMax] $box $columns]
+            }
+        }
+        set arrays [lsort -integer -index 0 [lsort -integer -index 1 $arrays]]
+        set group {}
+        foreach entry [concat $arrays [list {{} 0 0 {} 0}]] {
+            lassign $entry y x0 x1 box columns
+            set last [lindex $group end]
+            if {[llength $group] > 0 && ($y ne [lindex $last 0] || $x0 - [lindex $last 2] > [ord::microns_to_dbu 0.1])} {
+                if {[llength $group] > 1} {
+                    set widest [lindex [lsort -integer -decreasing -index 4 $group] 0 3]
+                    foreach piece $group {
+                        if {[lindex $piece 3] ne $widest} {
+                            odb::dbSBox_destroy [lindex $piece 3]
+                            incr removed
+                        }
+                    }
+                }
+                set group {}
+            }
+            lappend group $entry
+        }
+    }
+    flow_progress "pdn: removed $removed pieces of split V6 arrays"
+}
+cluster_trim_split_vias
+
+# Open the M7 straps over each row's pin edge. A strap there leaves the wires
+# to the pins below it no way down but a jog on M6 inside the tile, where
+# two neighbours can meet. The pieces on either side stay joined through
+# M8, and the tiles' own supply pins start further in than the gap reaches.
+proc cluster_open_pin_bands {half} {
+    set block [flow_block]
+    set m7 [[[ord::get_db] getTech] findLayer M7]
+    set bands {}
+    foreach tile [cluster_tiles] {
+        set box [$tile getBBox]
+        set edge [expr {[$box yMin] > [[$block getDieArea] yMax] / 2 ? [$box yMin] : [$box yMax]}]
+        lappend bands [list [expr {$edge - [ord::microns_to_dbu $half]}] [expr {$edge + [ord::microns_to_dbu $half]}]]
+    }
+    set bands [lsort -unique $bands]
+    set cut 0
+    set dropped 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                set y0 [$box yMin]
+                set y1 [$box yMax]
+                set inside {}
+                foreach band $bands {
+                    if {$y0 < [lindex $band 1] && $y1 > [lindex $band 0]} {
+                        lappend inside $band
+                    }
+                }
+                if {[llength $inside] == 0} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set name [[$box getBlockVia] getName]
+                    if {[string match via6_7_* $name] || [string match via7_8_* $name]} {
+                        odb::dbSBox_destroy $box
+                        incr dropped
+                    }
+                    continue
+                }
+                if {[$box getTechLayer] ne $m7} {
+                    continue
+                }
+                set from $y0
+                foreach band [lsort -integer -index 0 $inside] {
+                    if {[lindex $band 0] > $from} {
+                        odb::dbSBox_create $swire $m7 [$box xMin] $from [$box xMax] [lindex $band 0] \
+                            [$box getWireShapeType] [$box getDirection] 0
+                    }
+                    set from [lindex $band 1]
+                }
+                if {$from < $y1} {
+                    odb::dbSBox_create $swire $m7 [$box xMin] $from [$box xMax] $y1 \
+                        [$box getWireShapeType] [$box getDirection] 0
+                }
+                odb::dbSBox_destroy $box
+                incr cut
+            }
+        }
+    }
+    flow_progress "pdn: opened $cut M7 straps over the tiles' pin edges and dropped $dropped vias there"
+}
+cluster_open_pin_bands [expr {$::env(MACRO_HALO) - 0.1}]
