@@ -70,7 +70,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Judge setup at the slow corner and hold at both
+# Leave the ports out. Their budgets count from the mean clock arrival at
+# the top's own registers, as sign-off times the top alone, while here every
+# tile register would move that mean. What this run adds is the paths that
+# cross the tile edges and the tiles' own paths with the top's tree.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
+# Judge setup at the slow corner and hold at both, register to register
 foreach {check corner} {max slow min slow min fast} {
     set slack [worst_slack -$check -corner $corner]
     set tns [total_negative_slack -$check -corner $corner]
