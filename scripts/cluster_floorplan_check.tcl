@@ -73,7 +73,8 @@ foreach tile $tiles {
     incr index
 }
 result tile_rows [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] ? [join $wrong {; }] : "top row R0 at y = $spine_top, bottom row MX at y = 0"}]
+    [expr {[llength $wrong] ? [join $wrong {; }] : [format "top row R0 at y = %.3f, bottom row MX at y = %.3f um" \
+        $spine_top [microns [[[lindex $tiles end] getBBox] yMin]]]}]
 
 # Check that every tile's pins face the spine
 set wrong {}
