@@ -1,0 +1,72 @@
+# graph_cluster sign-off configuration
+
+include = "signoff/graph_cluster.limits.toml"
+design = "designs/graph_cluster.json"
+patience = 3
+
+[vars]
+power_run = "virus"
+
+[files]
+synth = "build/graph_cluster/synth/graph_cluster.v"
+def = "build/graph_cluster/5_final.def"
+gds = "build/graph_cluster/5_final.gds"
+
+# the hardened tile, placed eight times
+[[macro]]
+name = "dae_tile"
+lef = "build/dae_tile/5_final.lef"
+gds = "build/dae_tile/5_final.gds"
+lib = { slow = "build/dae_tile/views/dae_tile_slow.lib", typical = "build/dae_tile/views/dae_tile_typical.lib", fast = "build/dae_tile/views/dae_tile_fast.lib" }
+
+# modes, read by the one constraint file through SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/graph_cluster/graph_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/graph_cluster/graph_cluster.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/graph_cluster/graph_cluster.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode each reset port drives its domain directly through the synchronizer's bypass, under the tester's control"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, both edges synchronized by two plain flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, both edges synchronized by two plain flops on ring_clk"
+
+# spine outputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["mem0_req_flit[79]", "mem0_req_flit[78]", "mem1_req_flit[79]", "mem1_req_flit[78]",
+         "mem2_req_flit[79]", "mem2_req_flit[78]", "mem3_req_flit[79]", "mem3_req_flit[78]"]
+reason = "request opcodes are 1 to 3, so the two high opcode bits are always zero"
+
+# power of the virus run, which the IR limit is stated at
+[power]
+workload = "test=$power_run"
+from_ns = "${power_run}_window_start_ns"
+to_ns = "${power_run}_window_end_ns"
