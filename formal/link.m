@@ -274,14 +274,16 @@ end;
 
 procedure controller_sees(x : Transaction);
 begin
-  if ctrl_state = WAITING & (x.epoch = epoch | !NEW_DONE_ADDR) & x.phase = ctrl_expect then
-    assert x.epoch = epoch "completion word from before the reset taken as current";
+  if x.epoch = epoch then
+    assert ctrl_state = WAITING & x.phase = ctrl_expect "completion word the controller is not waiting for";
     ctrl_phases := ctrl_phases + 1;
     if ctrl_phases = PHASES then
       ctrl_state := FINISHED;
     else
       ctrl_state := SETUP;
     end;
+  elsif ctrl_state = WAITING & x.phase = ctrl_expect & !NEW_DONE_ADDR then
+    error "completion word from before the reset taken as current";
   end;
 end;
 
@@ -563,6 +565,7 @@ ruleset i : SlotId do
 
     if x.op = DONE_WRITE & SPINE_KEEPS_OWN_TAGS then
       -- completion acknowledgment stays in the spine
+      assert x.epoch = epoch "response from before the reset reached the spine";
       assert ack_pending "spine-tag response that the spine is not waiting for";
       ack_pending := false;
       if !PHASE_ENDS_AT_SEND & spine_state = RUN then

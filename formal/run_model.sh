@@ -44,7 +44,9 @@ timeout $limit $out/$name > $out/$name.log 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -Eo '^[[:space:]]*[0-9]+ states' $out/$name.log | tail -1 | sed 's/^[[:space:]]*//')
-failure=$(grep -E 'Assertion failed|invariant .* failed|liveness property .* violated|^[[:space:]]*deadlock$' $out/$name.log | head -1 \
+failure=$(awk '/error trace for the error/ { take = 1; next }
+                take && NF { print; exit }
+                /liveness property .* violated/ { print; exit }' $out/$name.log \
   | sed -e 's/^[[:space:]]*//' -e 's/^Assertion failed: [^ ]*: //')
 
 # judge
