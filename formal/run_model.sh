@@ -1,12 +1,12 @@
 #!/bin/bash
 # Run one protocol model
-#
-# run_model.sh MODEL DEADLOCK [CONSTANT VALUE EXPECTED]
-#
-# With a constant, the model is run with that constant changed and must fail
-# with a message that matches the extended regular expression EXPECTED.
 
 set -u
+
+if [ $# -ne 2 ] && [ $# -ne 5 ]; then
+  echo "usage: run_model.sh MODEL DEADLOCK [CONSTANT VALUE EXPECTED_FAILURE_REGEX]"
+  exit 2
+fi
 
 model=$1
 deadlock=$2
