@@ -122,7 +122,7 @@ var
   stray1_pending : boolean;
 
 
--- Counting helpers
+-- Counting functions
 
 function in_network(c : ChannelId) : 0..POOL;
 var n : 0..POOL;

@@ -141,7 +141,7 @@ begin
 end;
 
 
--- Buffer helpers
+-- Buffer functions
 
 function holds(v : VertexId) : boolean;
 begin
