@@ -454,7 +454,15 @@ Before it returns the first request credit after a reset, the network must
 drain or discard every earlier transaction of the cluster, ``WRITE`` requests
 included, so that no response, acknowledgment or write from before the reset
 can reach the cluster or memory afterwards. The tag check in the tiles does not
-protect against a stale response whose tag has been issued again.
+protect against a stale response whose tag has been issued again. The drain
+covers the spine's own completion ``WRITE`` and its acknowledgment too, because
+the spine cannot tell an old tag ``0x100`` from a new one.
+
+Phase numbers start again from 1 after a core reset, so a completion word
+written by an interrupted phase while the network drains can look like the
+first completion of the new run. After a core reset you must therefore give
+``DONE_ADDR`` a new address, or clear the word at the old one once the link is
+up, before the first ``START``.
 
 The network's end of each link leaves reset within 4 cycles of the rising
 edge of ``rst_n``, before or after it. Each end, the cluster's and the
@@ -595,7 +603,9 @@ dispenser answers each request exactly once, grants at most one chunk a cycle
 and grants each chunk of the phase exactly once, rotating over the tiles.
 
 The tile accepts a response only for a tag that it has reserved: a request
-with that tag is outstanding. It drops any other response and counts it in
+with that tag is outstanding. For the two ``WRITE`` tags, which are shared by
+several requests, this means that the tile's count of ``WRITE`` requests with
+that tag still unacknowledged is above zero. It drops any other response and counts it in
 ``drop_count``. The spine never passes a ``CONFIG`` or a spine tag to a tile.
 
 Where requests meet
