@@ -65,6 +65,15 @@ if {$mode eq "capture"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# In the flow's own mode every clocked input arrives 15 ps before its
+# budget's earliest time. The port registers clock well after the mean
+# arrival, and the extracted wires read a few ps faster than the routes'
+# estimate, so this keeps a margin of hold at the ports alone.
+set hold_reserve 0
+if {$mode eq "flow"} {
+    set hold_reserve 15
+}
+
 #
 # Port drivers and loads
 #
@@ -82,7 +91,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     set channel_in [get_ports [list mem${channel}_req_credit mem${channel}_rsp_valid mem${channel}_rsp_flit[*]]]
     set channel_out [get_ports [list mem${channel}_req_valid mem${channel}_req_flit[*] mem${channel}_rsp_credit]]
     set_input_delay {*}$core_outside -max 400 $channel_in
-    set_input_delay {*}$core_outside -min 0 $channel_in
+    set_input_delay {*}$core_outside -min [expr {-$hold_reserve}] $channel_in
     set_output_delay {*}$core_outside -max 400 $channel_out
     set_output_delay {*}$core_outside -min 0 $channel_out
 }
@@ -96,7 +105,7 @@ set ring_outside [at_mean_arrival ring_clk]
 set pass_in [get_ports {pt_in_valid pt_in_data[*]}]
 set pass_out [get_ports {pt_out_valid pt_out_data[*]}]
 set_input_delay {*}$ring_outside -max 440 $pass_in
-set_input_delay {*}$ring_outside -min 0 $pass_in
+set_input_delay {*}$ring_outside -min [expr {-$hold_reserve}] $pass_in
 set_output_delay {*}$ring_outside -max 440 $pass_out
 set_output_delay {*}$ring_outside -min 0 $pass_out
 
@@ -146,11 +155,11 @@ set core_test_budget [expr {0.4 * $clk_period}]
 set ring_test_budget [expr {0.4 * $ring_period}]
 
 set_input_delay {*}$core_outside -max $core_test_budget [get_ports $scan_core_in]
-set_input_delay {*}$core_outside -min 0 [get_ports $scan_core_in]
+set_input_delay {*}$core_outside -min [expr {-$hold_reserve}] [get_ports $scan_core_in]
 set_output_delay {*}$core_outside -max $core_test_budget [get_ports $scan_core_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $scan_core_out]
 set_input_delay {*}$ring_outside -max $ring_test_budget [get_ports $scan_ring_in]
-set_input_delay {*}$ring_outside -min 0 [get_ports $scan_ring_in]
+set_input_delay {*}$ring_outside -min [expr {-$hold_reserve}] [get_ports $scan_ring_in]
 set_output_delay {*}$ring_outside -max $ring_test_budget [get_ports $scan_ring_out]
 set_output_delay {*}$ring_outside -min 0 [get_ports $scan_ring_out]
 

@@ -3,7 +3,9 @@
 # Each pass-through stage gets a region at its own edge, in a band at the
 # middle of the spine. The placer finds the same wire length anywhere on the
 # line between the two edges, but each end has only 335 ps of its 800 ps
-# period for the wire between the pin and the stage.
+# period for the wire between the pin and the stage. The ring reset's
+# synchronizer joins the west stage, by its own pin, so that the gate that
+# takes pt_in_valid with the reset sits by the west edge too.
 set block [flow_block]
 set die_box [$block getDieArea]
 set die_width [flow_microns [$die_box xMax]]
@@ -29,7 +31,7 @@ proc cluster_region {name patterns x0 y0 x1 y1} {
         $name [llength $members] $x0 $y0 $x1 $y1]
 }
 
-cluster_region pass_west {u_spine?u_pt_west?*} 0 $band_bottom $stage_width $band_top
+cluster_region pass_west {u_spine?u_pt_west?* u_spine?u_ring_reset_sync?*} 0 $band_bottom $stage_width $band_top
 cluster_region pass_east {u_spine?u_pt_east?*} [expr {$die_width - $stage_width}] $band_bottom $die_width $band_top
 
 # Each tile's request FIFO sits under the tile's pins, in the half of the

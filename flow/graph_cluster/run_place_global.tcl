@@ -20,6 +20,9 @@ flow_progress "place: first placement done"
 
 cluster_stitch_chains $::env(BUILD_DIR)/scan_chains.txt
 
+# Put a buffer on every port, so that no port meets logic straight
+buffer_ports
+
 # Place again with timing, around the stitched chains, keeping none of the
 # placer's buffering so that this netlist stays the one that the
 # equivalence check is held to
