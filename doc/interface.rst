@@ -366,6 +366,33 @@ write-back in the same phase: the order is free. Both results lie between the
 start value and the fixed point, and repeated phases reach the same fixed
 point, which the reference model computes. An add phase is fully determined.
 
+For each chunk a tile sends exactly these requests, in an order that is free
+apart from the dependencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Number per chunk
+   * - ``READ`` of the frontier word
+     - 1
+   * - ``READ`` of row offsets
+     - ``A + R``, for ``A`` active vertices in ``R`` runs of consecutive active vertices
+   * - ``READ`` of the old value (min and OR)
+     - ``A``
+   * - ``GATHER``
+     - one per neighbor-list entry of each active vertex
+   * - ``READ`` of the edge weight (addend from the edge weight)
+     - one per neighbor-list entry of each active vertex
+   * - ``WRITE`` of a vertex value
+     - one per written vertex
+   * - ``WRITE`` of the changed word
+     - 1
+
+A vertex whose predecessor in the chunk is active reuses that vertex's
+``row[v]`` as its own start, so a run of ``L`` consecutive active vertices
+reads ``L + 1`` offsets. No offset is reused across chunks.
+
 At the end of each chunk the cluster writes the chunk's changed word at
 ``CHANGED_BASE + 4k``. For min and OR, bit ``i`` is set when vertex
 ``32k + i`` was written. For add, it equals the frontier word. You detect
@@ -491,8 +518,10 @@ Pass-through
 
 A flit with ``pt_in_valid`` high at a ``ring_clk`` edge appears on
 ``pt_out_valid`` and ``pt_out_data`` after exactly two ``ring_clk`` edges, one
-flit a cycle, with no flow control. ``pt_out_data`` is undefined while
-``pt_out_valid`` is low.
+flit a cycle, with no flow control. While ``pt_out_valid`` is low,
+``pt_out_data`` holds the data of the last flit, so the bus does not toggle
+between flits. Before the first flit after power-up it is unknown. A ring
+reset leaves it unchanged.
 
 Test modes
 ----------
