@@ -7,7 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the spine's own M5 and M6 straps, as in the tile. The grid
-# generator keeps these off the tiles, whose abstracts block M1 to M6.
+# generator keeps these off the tiles, whose abstracts block M1 to M6. The
+# first M5 strap stands 1.35 um in from the west edge, so that the via
+# stacks from the rails keep clear of the pass-through pins on M4.
 define_pdn_grid -name cluster -voltage_domains CORE
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -99,7 +99,7 @@ $(TILE_HOT_FILE): $(TILE_PLACED_DEF) $(BLOCK_DIR)/tile_hot.tcl
 	@mkdir -p $(BUILD_DIR)/logs
 	$(call pnr_command,$(BLOCK_DIR)/tile_hot.tcl,$(BUILD_DIR)/logs/tile_hot.log)
 
-$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp flow_always
+$(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.stamp $(if $(wildcard $(TILE_PLACED_DEF)),$(TILE_HOT_FILE)) flow_always
 	$(call pnr_stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/1_floorplan.odb,run_floorplan.tcl)
 
 $(BUILD_DIR)/place_global.stamp: $(BUILD_DIR)/floorplan.stamp flow_always
