@@ -1,7 +1,8 @@
 # graph_cluster targets
 
 # The top's stages run in a make of their own, so that its settings stay
-# apart from the tile's
+# apart from the tile's, which the including make exports. Its settings are
+# therefore plain assignments, and a command-line value still wins.
 cluster_make = $(MAKE) --no-print-directory -f flow/graph_cluster/stages.mk
 
 CLUSTER_TARGETS = synth early-netlist tile-hot floorplan place-global place cts route final \

@@ -1,25 +1,25 @@
 # graph_cluster flow settings
 
 DESIGN_NAME = graph_cluster
-RTL_FILELIST ?= rtl/graph_cluster.f
+RTL_FILELIST = rtl/graph_cluster.f
 SDC_FILE = constraints/graph_cluster/graph_cluster.sdc
 CLOCK_PORT = clk
 
 # tile views, from the tile's own flow
 TILE_MODULE = dae_tile
-TILE_LEF ?= build/dae_tile/5_final.lef
-TILE_GDS ?= build/dae_tile/5_final.gds
-TILE_SLOW_LIB ?= build/dae_tile/views/dae_tile_slow.lib
-TILE_FAST_LIB ?= build/dae_tile/views/dae_tile_fast.lib
-TILE_TYPICAL_LIB ?= build/dae_tile/views/dae_tile_typical.lib
-TILE_PLACED_DEF ?= build/dae_tile/2_place.def
-TILE_SYNTH_NETLIST ?= build/dae_tile/synth/dae_tile.v
+TILE_LEF = build/dae_tile/5_final.lef
+TILE_GDS = build/dae_tile/5_final.gds
+TILE_SLOW_LIB = build/dae_tile/views/dae_tile_slow.lib
+TILE_FAST_LIB = build/dae_tile/views/dae_tile_fast.lib
+TILE_TYPICAL_LIB = build/dae_tile/views/dae_tile_typical.lib
+TILE_PLACED_DEF = build/dae_tile/2_place.def
+TILE_SYNTH_NETLIST = build/dae_tile/synth/dae_tile.v
 TILE_RTL_DIR = rtl/tile
 
 # synthesis
 ASAP7_VT = LVT RVT SLVT
 SLVT_MAX_PCT = 32
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT = medium
 
 # floorplan
 # The channel is 180 sites, the widest whole number of sites under 10 um.
