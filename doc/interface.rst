@@ -520,8 +520,9 @@ A flit with ``pt_in_valid`` high at a ``ring_clk`` edge appears on
 ``pt_out_valid`` and ``pt_out_data`` after exactly two ``ring_clk`` edges, one
 flit a cycle, with no flow control. While ``pt_out_valid`` is low,
 ``pt_out_data`` holds the data of the last flit, so the bus does not toggle
-between flits. Before the first flit after power-up it is unknown. A ring
-reset leaves it unchanged.
+between flits. It is unknown before the first flit after power-up, and
+from the assertion of a ring reset until the first flit after it, because the
+data stages are loaded while the reset is asserted.
 
 Test modes
 ----------
