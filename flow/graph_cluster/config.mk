@@ -24,9 +24,9 @@ SYNTH_EFFORT = medium
 # floorplan
 # The channel is 180 sites, the widest whole number of sites under 10 um.
 # The spine band is 93 row pairs. About 950 wires cross its middle, and
-# 50 um holds 1,041 M4 and 781 M6 tracks, so they take about 52%. With the
-# 82.08 um tile the die is 4 x 82.08 + 3 x 9.72 = 357.48 um wide and
-# 2 x 82.08 + 50.22 = 214.38 um high.
+# 50 um holds 1,041 M4 and 781 M6 tracks, so they take about 52%. The die
+# follows from the tile's abstract: with an 81 um tile it is
+# 4 x 81 + 3 x 9.72 = 353.16 um wide and 2 x 81 + 50.22 = 212.22 um high.
 CHANNEL_WIDTH = 9.72
 SPINE_HEIGHT = 50.22
 MAX_CHANNEL_WIDTH = 10.0
