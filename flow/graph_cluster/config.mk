@@ -22,7 +22,7 @@ SLVT_MAX_PCT = 32
 SYNTH_EFFORT = medium
 
 # floorplan
-# The channel is 180 sites, the widest whole number of sites under 10 um.
+# The channel is 9.72 um (180 sites), under the 10 um limit.
 # The spine band is 93 row pairs. About 950 wires cross its middle, and
 # 50 um holds 1,041 M4 and 781 M6 tracks, so they take about 52%. The die
 # follows from the tile's abstract: with an 81 um tile it is
