@@ -1,7 +1,7 @@
 # Cluster pins
 
-# Pins go in after the grid, because M6 and M7 carry supply straps out to the
-# die edge and a pin must sit on a track that no strap covers.
+# Pins go in after the grid, because M6 and M7 carry supply straps and a pin
+# must sit on a track that no strap covers.
 set block [flow_block]
 set tech [[ord::get_db] getTech]
 set die_box [$block getDieArea]
