@@ -4,6 +4,7 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(BLOCK_DIR)/views.tcl
+source $::env(BLOCK_DIR)/report.tcl
 
 flow_read_platform
 cluster_read_tile
@@ -28,4 +29,5 @@ estimate_parasitics -placement
 check_constraints 2_place
 check_supplies 2_place
 report_stage 2_place
+cluster_report_clocks 2_place
 flow_save_stage 2_place

@@ -5,6 +5,7 @@ source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/scan.tcl
 source $::env(FLOW_COMMON)/report.tcl
 source $::env(BLOCK_DIR)/views.tcl
+source $::env(BLOCK_DIR)/report.tcl
 source $::env(BLOCK_DIR)/scan.tcl
 
 flow_read_platform
@@ -38,3 +39,4 @@ flow_save_stage 2_1_global
 repair_design
 estimate_parasitics -placement
 report_stage 2_1_global
+cluster_report_clocks 2_1_global

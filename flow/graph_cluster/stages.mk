@@ -34,7 +34,7 @@ FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
 # Inputs of each stage beside the stage before it
 SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
-  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/views.tcl $(SDC_FILE) $(TILE_LEF) $(TILE_SLOW_LIB)
+  $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/views.tcl $(BLOCK_DIR)/report.tcl $(SDC_FILE) $(TILE_LEF) $(TILE_SLOW_LIB)
 SYNTH_INPUTS = $(RTL_FILELIST) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk \
   $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/tile_box.tcl
 FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
