@@ -95,16 +95,22 @@ foreach {check corner} {max slow min slow min fast} {
 }
 
 # Paths into and out of the tiles, where the top's tree meets the tile's
-with_output_to_variable inbound {
-    report_checks -corner fast -path_delay min -through [get_pins -of_objects [get_cells $tiles] -filter "direction == input"] \
-        -group_path_count 10 -digits 1
-}
-with_output_to_variable outbound {
-    report_checks -corner slow -path_delay max -through [get_pins -of_objects [get_cells $tiles] -filter "direction == output"] \
-        -group_path_count 10 -digits 1
-}
+set tile_inputs [get_pins -of_objects [get_cells $tiles] -filter "direction == input"]
+set tile_outputs [get_pins -of_objects [get_cells $tiles] -filter "direction == output"]
 set channel [open $out/${mode}_tile_edges.txt w]
-puts $channel "Hold into the tiles at the fast corner\n$inbound\nSetup out of the tiles at the slow corner\n$outbound"
+foreach {title corner check pins} [list \
+    "Setup into the tiles at the slow corner" slow max $tile_inputs \
+    "Hold into the tiles at the fast corner" fast min $tile_inputs \
+    "Setup out of the tiles at the slow corner" slow max $tile_outputs \
+    "Hold out of the tiles at the fast corner" fast min $tile_outputs] {
+    with_output_to_variable text {
+        report_checks -corner $corner -path_delay $check -through $pins -group_path_count 10 -digits 1
+    }
+    puts $channel "$title\n$text"
+    if {[regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+        flat_progress "mode $mode: [string tolower [string index $title 0]][string range $title 1 end], worst slack $slack ps"
+    }
+}
 close $channel
 flat_progress "mode $mode: paths across the tile edges in $out/${mode}_tile_edges.txt"
 
