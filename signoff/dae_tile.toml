@@ -49,11 +49,6 @@ names = ["rsp0_flit[47]", "rsp0_flit[46]", "rsp0_flit[45]", "rsp0_flit[44]", "rs
          "rsp3_flit[47]", "rsp3_flit[46]", "rsp3_flit[45]", "rsp3_flit[44]", "rsp3_flit[43]", "rsp3_flit[42]", "rsp3_flit[41]"]
 reason = "a tile accepts a response by its tag alone; the spine has already decoded the opcode and tile fields"
 
-[[allow]]
-what = "constant_output"
-names = ["req_flit[76]", "req_flit[75]", "req_flit[72]"]
-reason = "a tile issues only opcodes 1 to 3 and never a tag with bit 8 set"
-
 # power of the virus run, which the IR limit is stated at
 [power]
 workload = "test=$power_run"
