@@ -79,8 +79,8 @@ set_false_path -to [all_outputs]
 
 # Judge setup at the slow corner and hold at both, register to register
 foreach {check corner} {max slow min slow min fast} {
-    set slack [worst_slack -$check -corner $corner]
-    set tns [total_negative_slack -$check -corner $corner]
+    set slack [sta::worst_slack -$check -scene $corner]
+    set tns [sta::total_negative_slack -$check -scene $corner]
     set name [expr {$check eq "max" ? "setup" : "hold"}]
     set ok [expr {$slack >= 0}]
     if {$ok} {
@@ -90,7 +90,7 @@ foreach {check corner} {max slow min slow min fast} {
     }
     flat_progress [format "mode %s: %s at %s, worst slack %.1f ps, total %.1f ps: %s" $mode $name $corner \
         $slack $tns [expr {$ok ? "ok" : "FAILED"}]]
-    report_checks -corner $corner -path_delay $check -group_path_count 10 -digits 1 \
+    report_checks -scenes $corner -path_delay $check -group_path_count 10 -digits 1 \
         > $out/${mode}_${corner}_${name}.txt
 }
 
@@ -104,7 +104,7 @@ foreach {title corner check pins} [list \
     "Setup out of the tiles at the slow corner" slow max $tile_outputs \
     "Hold out of the tiles at the fast corner" fast min $tile_outputs] {
     with_output_to_variable text {
-        report_checks -corner $corner -path_delay $check -through $pins -group_path_count 10 -digits 1
+        report_checks -scenes $corner -path_delay $check -through $pins -group_path_count 10 -digits 1
     }
     puts $channel "$title\n$text"
     if {[regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {

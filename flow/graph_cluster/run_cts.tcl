@@ -35,7 +35,7 @@ foreach tile [cluster_tiles] {
             [$tile getName] $early $late $mean]
     }
 }
-report_clock_latency -clock [all_clocks] > $::env(BUILD_DIR)/reports/3_cts_latency.txt
+report_clock_latency -clocks [all_clocks] > $::env(BUILD_DIR)/reports/3_cts_latency.txt
 report_clock_skew > $::env(BUILD_DIR)/reports/3_cts_skew.txt
 
 # Repair setup at the slow corner and hold at both, the paths across the

@@ -30,7 +30,7 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/4_route_congestio
 
 set drc_report $::env(BUILD_DIR)/reports/4_route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -spread_off_track -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
 flow_progress "route: detailed routing done"
 
 set violations 0
