@@ -31,6 +31,9 @@ step bench signoff run signoff/graph_cluster.toml --only lock,design,bench,mutan
 # place the tile and prove its netlist
 step tile_flow bash .ci/flow.sh
 
+# synthesize the top for its early check
+step cluster_netlist make cluster-early-netlist
+
 # hold the constraints of each level to the limits
 step early_tile signoff run signoff/dae_tile.toml --early build/dae_tile/ci/placed.def -j "$threads" --out build/ci/signoff-early-tile
 step early_cluster signoff run signoff/graph_cluster.toml --early build/graph_cluster/ci/synth.v -j "$threads" --out build/ci/signoff-early-cluster

@@ -1,6 +1,6 @@
 # graph_cluster sign-off configuration
 
-include = "signoff/graph_cluster.limits.toml"
+include = ["signoff/graph_cluster.limits.toml", "signoff/graph_cluster.bumps.toml"]
 design = "designs/graph_cluster.json"
 patience = 3
 
@@ -31,6 +31,25 @@ sdc = ["constraints/graph_cluster/graph_cluster.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/graph_cluster/graph_cluster.sdc"]
+
+# Scan ports are timed in shift mode only, against the 10 ns shift clock;
+# the memory and pass-through ports keep their budgets in shift too.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "mem*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
 
 # scan
 [[inserted]]
