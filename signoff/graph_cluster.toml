@@ -77,13 +77,6 @@ from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous ring reset, both edges synchronized by two plain flops on ring_clk"
 
-# spine outputs that the specification fixes
-[[allow]]
-what = "constant_output"
-names = ["mem0_req_flit[79]", "mem0_req_flit[78]", "mem1_req_flit[79]", "mem1_req_flit[78]",
-         "mem2_req_flit[79]", "mem2_req_flit[78]", "mem3_req_flit[79]", "mem3_req_flit[78]"]
-reason = "request opcodes are 1 to 3, so the two high opcode bits are always zero"
-
 # power of the virus run, which the IR limit is stated at
 [power]
 workload = "test=$power_run"
