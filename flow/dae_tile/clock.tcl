@@ -4,7 +4,7 @@
 # average that the platform takes for clocks
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
-# Bound the skew, or the tree builder spends it on timing and the tile's
-# port registers drift from the mean arrival that the port budgets count from
+# build the tree, with the skew bound of the tool layer
+source tools/cts_options.tcl
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$cts_tool_options

@@ -9,5 +9,6 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # each tile's pin that much earlier than the spine's flops, so that both ends
 # of a tile port see the same edge. ring_clk has its two stages at opposite
 # edges of the die, and the skew bound keeps them within the same limit.
+source tools/cts_options.tcl
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}$cts_tool_options
