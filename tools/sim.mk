@@ -4,7 +4,7 @@ SIM_THREADS ?= 4
 
 # Behavioural model of the kit's clock gate for the project's own runs.
 # Sign-off brings its own kit models, so this file stays out of tb/bench.f.
-SIM_CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv
+SIM_CELL_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/cells/INVx1_ASAP7_75t_R.sv tb/cells/AO22x1_ASAP7_75t_R.sv
 
 # two-state build: $(1) file list, $(2) build folder
 sim_two_state_build = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \

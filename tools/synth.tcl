@@ -33,6 +33,12 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Keep the reset synchronizers' bypass cells as instantiated
+set bypass_cells [get_cells -quiet -hierarchical {*u_bypass *u_test_mode_inv}]
+if {[llength $bypass_cells] > 0} {
+    set_dont_touch $bypass_cells
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/synth_results.txt
