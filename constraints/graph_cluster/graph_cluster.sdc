@@ -79,7 +79,12 @@ if {$mode eq "flow"} {
 #
 
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Timing views are written without the port drivers, or every arc of the
+# view would carry the driver's delay into the chip.
+if {!([info exists ::env(CLUSTER_VIEWS)] && $::env(CLUSTER_VIEWS))} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 #
 # Memory channels (north, clk)

@@ -145,3 +145,12 @@ flat-timing:
 	  export SIGNOFF_MODE=$$mode; \
 	  $(call pnr_command,scripts/flat_timing.tcl,$(BUILD_DIR)/logs/flat_timing_$$mode.log) || status=1; \
 	done; exit $$status
+
+# Abstract and one timing view a corner, each corner in a session of its own
+VIEWS_OUTPUTS = $(BUILD_DIR)/5_final.lef $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+VIEWS_INPUTS = $(BUILD_DIR)/final.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_views.tcl $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB)
+views: $(BUILD_DIR)/views.stamp
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.stamp flow_always
+	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_OUTPUTS),for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner CLUSTER_VIEWS=1 $(call pnr_command,$(BLOCK_DIR)/run_views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done)
+.PHONY: views
