@@ -30,7 +30,7 @@ SIGNOFF_THREADS ?= 8
 signoff:
 	$(MAKE) final BLOCK=dae_tile NUM_THREADS=$(SIGNOFF_THREADS)
 	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) cluster-final NUM_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) cluster-final cluster-views NUM_THREADS=$(SIGNOFF_THREADS)
 	-signoff run signoff/graph_cluster.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
 

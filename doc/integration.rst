@@ -24,10 +24,10 @@ after ``make signoff`` has built them.
      - ``5_final.gds``
    * - LEF abstract
      - ``5_final.lef``
-     - written by the flow's final stage
+     - ``5_final.lef``
    * - Liberty, one file per corner (SS, TT, FF)
      - ``dae_tile_slow.lib``, ``dae_tile_typical.lib``, ``dae_tile_fast.lib``
-     -
+     - ``graph_cluster_slow.lib``, ``graph_cluster_typical.lib``, ``graph_cluster_fast.lib``
    * - Netlist, DEF, SPEF
      - ``5_final.v``, ``5_final.def``, ``5_final.spef``
      - ``5_final.v``, ``5_final.def``, ``5_final.spef``
@@ -41,9 +41,10 @@ after ``make signoff`` has built them.
      - ``VDD.png``, ``VSS.png``
      - ``VDD.png``, ``VSS.png``
 
-Each tile's timing view is written in a session with one corner loaded, from
+Each timing view is written in a session with one corner loaded, from
 constraints without the driving cells, so that the fast view carries the fast
-clock-to-output and the views carry the tile's own clock insertion delay.
+clock-to-output and each view carries its level's own clock insertion
+delay.
 
 Clocks and resets
 -----------------

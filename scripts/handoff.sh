@@ -24,8 +24,10 @@ collect() {
 collect dae_tile build/dae_tile/5_final.gds build/dae_tile/5_final.lef build/dae_tile/5_final.v \
   build/dae_tile/5_final.spef build/dae_tile/5_final.sdc build/dae_tile/5_final.def \
   build/dae_tile/views/dae_tile_slow.lib build/dae_tile/views/dae_tile_typical.lib build/dae_tile/views/dae_tile_fast.lib
-collect graph_cluster build/graph_cluster/5_final.gds build/graph_cluster/5_final.v \
-  build/graph_cluster/5_final.spef build/graph_cluster/5_final.def constraints/graph_cluster/graph_cluster.sdc
+collect graph_cluster build/graph_cluster/5_final.gds build/graph_cluster/5_final.lef build/graph_cluster/5_final.v \
+  build/graph_cluster/5_final.spef build/graph_cluster/5_final.def constraints/graph_cluster/graph_cluster.sdc \
+  build/graph_cluster/views/graph_cluster_slow.lib build/graph_cluster/views/graph_cluster_typical.lib \
+  build/graph_cluster/views/graph_cluster_fast.lib
 
 # activity of the virus and sustained runs, and the IR maps, from the own checks
 for level in dae_tile graph_cluster; do
