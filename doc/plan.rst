@@ -259,3 +259,17 @@ toggles the pass-through bus every ``ring_clk`` cycle. Within it, tile 0, whose
 power the tile level takes, runs at its own limit of one response a cycle
 with bursts of four. The virus must draw at least 1.3 times the sustained
 workload's power on the same netlist, at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. Later
+changes to it go through an ECO: a patch in ``eco/`` applied to a copy, a
+script on the frozen database and a sign-off configuration of its own.
+
+The outlines follow from the frozen RTL. The tile holds 3,578.7 um2 of cells
+after the scan swap and 29.9 um2 of taps, which at 58% utilization needs a
+core of 78.84 um a side, 81.00 um with its margin. The cluster is then
+4 x 81.00 + 3 x 9.72 = 353.16 um wide, with channels of 9.72 um (180
+placement sites), and 2 x 81.00 + 50.22 = 212.22 um high, with a spine of
+50.22 um (93 row pairs).

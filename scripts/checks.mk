@@ -58,12 +58,12 @@ ir-maps:
 # Layout pictures, drawn from the final DEF of each level
 doc/pictures/dae_tile.png: build/dae_tile/5_final.def scripts/layout_picture.tcl
 	mkdir -p doc/pictures
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 PICTURE_BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.16 PICTURE_BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 doc/pictures/graph_cluster.png: build/graph_cluster/5_final.def build/dae_tile/5_final.lef scripts/layout_picture.tcl
 	mkdir -p doc/pictures
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_BLOCK_LEFS=build/dae_tile/5_final.lef QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.7 PICTURE_BLOCK_LEFS=build/dae_tile/5_final.lef QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
 pictures: doc/pictures/dae_tile.png doc/pictures/graph_cluster.png
