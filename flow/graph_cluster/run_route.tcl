@@ -22,10 +22,7 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/4_route_congestio
 estimate_parasitics -global_routing
 flow_progress "route: global routing done"
 
-# Repair on the routed estimate, then route the changed nets again. Slews
-# are repaired with a margin, because extraction after detailed routing put
-# a long scan net in the spine 2% over its limit.
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# Repair on the routed estimate, then route the changed nets again
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
