@@ -68,3 +68,9 @@ doc/pictures/graph_cluster.png: build/graph_cluster/5_final.def build/dae_tile/5
 
 pictures: doc/pictures/dae_tile.png doc/pictures/graph_cluster.png
 .PHONY: pictures
+
+# IR maps for the documents, from make ir-maps
+ir-pictures:
+	for level in dae_tile graph_cluster; do for net in $(IR_NETS); do \
+	  cp $(CHECKS_DIR)/ir/$$level/$$net.png doc/pictures/ir_$${level}_$$net.png || exit 1; done; done
+.PHONY: ir-pictures
