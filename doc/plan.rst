@@ -29,12 +29,12 @@ Levels
      - access unit, response router, two execute lanes, gather queues, update buffer, tile registers
      - hardened partition, eight instances
      - M1 to M6
-     - 27,400
+     - 27,400 (22,262 placed)
    * - ``graph_cluster``
      - ``cluster_spine`` (crossbar, work dispenser, configuration decoder, pass-through pipeline, reset synchronizers), flat; eight ``dae_tile``
      - top
      - M1 to M7, M8 and M9 for power only
-     - 17,000 own, 236,200 in all
+     - 17,000 own, 236,200 in all (201,635 placed, see Size)
 
 There are no macros. Every queue and buffer is built from flip-flops. The
 sizing parameter is ``GATHER_DEPTH``, the gather-queue entries per lane,
@@ -267,9 +267,56 @@ The RTL is frozen from the commit that declares it in the README. Later
 changes to it go through an ECO: a patch in ``eco/`` applied to a copy, a
 script on the frozen database and a sign-off configuration of its own.
 
-The outlines follow from the frozen RTL. The tile holds 3,578.7 um2 of cells
-after the scan swap and 29.9 um2 of taps, which at 58% utilization needs a
-core of 78.84 um a side, 81.00 um with its margin. The cluster is then
+The outlines follow from the frozen RTL and the specification's 58%
+utilization. The tile holds 3,578.7 um2 of cells after the scan swap and
+29.9 um2 of taps, so its core must be sqrt((3,578.7 + 29.9) / 0.58) = 78.84 um
+a side, rounded up to whole row pairs, and its die adds four rows (1.08 um) on
+each side for pin access, 81.00 um in all. The cluster is then
 4 x 81.00 + 3 x 9.72 = 353.16 um wide, with channels of 9.72 um (180
 placement sites), and 2 x 81.00 + 50.22 = 212.22 um high, with a spine of
-50.22 um (93 row pairs).
+50.22 um (93 row pairs). The specification's limits hold these outlines as
+goals on the die area: at most 6,562 um2 for the tile (81.00 um square, 6,561
+um2) and at most 74,950 um2 for the cluster (74,947.6 um2).
+
+Size
+~~~~
+
+The plan's estimates were 27,400 cells a tile and 17,000 in the spine, about
+236,000 in all. The layout places fewer. ``make cluster-cells`` counts the
+placed cells of both final layouts, fill, decap and taps aside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Tile
+     - Top
+     - Cluster
+   * - registers
+     - 5,135
+     - 5,186
+     - 46,266
+   * - clock gates
+     - 110
+     - 54
+     - 934
+   * - logic
+     - 12,246
+     - 4,787
+     - 102,755
+   * - buffers and inverters
+     - 4,768
+     - 13,504
+     - 51,648
+   * - placed
+     - 22,262
+     - 23,539
+     - 201,635
+
+The whole cluster is 8 x 22,262 + 23,539 = 201,635 cells, 85% of the plan.
+The tile is smaller than its estimate because the function that the
+interface specification defines needs no more logic, and ``GATHER_DEPTH``,
+the one parameter meant to move the size, is already at its maximum of 16.
+The top holds more than the spine's estimate, because 13,504 of its cells are
+buffers and inverters on the long wires between the tiles, the spine and the
+ports. No logic is added to reach the planned figure.

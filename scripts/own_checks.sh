@@ -41,6 +41,9 @@ check four_state bash scripts/four_state_check.sh
 # flat timing across both levels, every mode, SS and FF
 check flat_timing make cluster-flat-timing
 
+# placed cells of the whole cluster, against the plan
+check cluster_cells make cluster-cells
+
 # virus over sustained power at each level
 check power_ratio_tile make power-ratio LEVEL=dae_tile
 check power_ratio_cluster make power-ratio LEVEL=graph_cluster
