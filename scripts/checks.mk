@@ -38,11 +38,15 @@ scan-check:
 VIRUS_RATIO_MIN = 1.3
 POWER_RUN_VARIABLE = power_run
 
+# The top counts each tile with the tile's own power in the same bench run,
+# so the tile's two runs go first.
+power_ratio_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro $(TILE_LEVEL)=$(CHECKS_DIR)/power/$(TILE_LEVEL))
+
 power-ratio:
 	$(check_level)
 	python3 scripts/power_ratio.py --level $(LEVEL) --config signoff/$(LEVEL).toml \
 	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
-	  --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
+	  $(power_ratio_macros) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
 
 # drop maps from the last whole sign-off run of a level
 IR_NETS = VDD VSS
@@ -53,7 +57,14 @@ ir-maps:
 	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(LEVEL).limits.toml \
 	  --liberty $(firstword $(SLOW_LIB_FILES)) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)
 
-.PHONY: scan-check power-ratio ir-maps
+# placed cells of the whole cluster against the plan
+PLANNED_CELLS = 236000
+
+cluster-cells:
+	python3 scripts/cluster_cells.py --tile-def build/$(TILE_LEVEL)/5_final.def --top-def build/graph_cluster/5_final.def \
+	  --tile-module $(TILE_LEVEL) --planned $(PLANNED_CELLS)
+
+.PHONY: scan-check power-ratio ir-maps cluster-cells
 
 # Layout pictures, drawn from the final DEF of each level
 doc/pictures/dae_tile.png: build/dae_tile/5_final.def scripts/layout_picture.tcl
