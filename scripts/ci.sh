@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# run the bench, design and lock checks with mutants
-step bench signoff run signoff/graph_cluster.toml --only lock,design,bench,mutants -j "$threads" --out build/ci/signoff-bench
+# run the bench, design and lock checks with mutants and coverage
+step bench signoff run signoff/graph_cluster.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/ci/signoff-bench
 
 # place the tile and prove its netlist
 step tile_flow bash .ci/flow.sh
