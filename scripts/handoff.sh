@@ -7,39 +7,43 @@ out=build/handoff
 rm -rf "$out"
 mkdir -p "$out/dae_tile" "$out/graph_cluster"
 
-# collect a level's views, failing on any that is missing
-collect() {
-  local level=$1
-  shift
-  for file in "$@"; do
-    if [ ! -s "$file" ]; then
-      echo "handoff: missing $file"
-      exit 1
-    fi
-    cp "$file" "$out/$level/"
-    echo "handoff: $level: $(basename "$file")"
-  done
+# copy one file, failing if it is missing or empty
+take() {
+  local level=$1 file=$2 name=${3:-$(basename "$2")}
+  if [ ! -s "$file" ]; then
+    echo "handoff: missing $file"
+    exit 1
+  fi
+  cp "$file" "$out/$level/$name"
+  echo "handoff: $level: $name"
 }
 
-collect dae_tile build/dae_tile/5_final.gds build/dae_tile/5_final.lef build/dae_tile/5_final.v \
-  build/dae_tile/5_final.spef build/dae_tile/5_final.sdc build/dae_tile/5_final.def \
-  build/dae_tile/views/dae_tile_slow.lib build/dae_tile/views/dae_tile_typical.lib build/dae_tile/views/dae_tile_fast.lib
-collect graph_cluster build/graph_cluster/5_final.gds build/graph_cluster/5_final.lef build/graph_cluster/5_final.v \
-  build/graph_cluster/5_final.spef build/graph_cluster/5_final.def constraints/graph_cluster/graph_cluster.sdc \
-  build/graph_cluster/views/graph_cluster_slow.lib build/graph_cluster/views/graph_cluster_typical.lib \
-  build/graph_cluster/views/graph_cluster_fast.lib
-
-# activity of the virus and sustained runs, and the IR maps, from the own checks
 for level in dae_tile graph_cluster; do
-  for run in virus workload; do
-    activity=build/checks/power/$level/$run/activity/activity.tcl
-    if [ ! -s "$activity" ]; then
-      echo "handoff: no $run activity for $level; run make power-ratio LEVEL=$level first"
-      exit 1
-    fi
-    cp "$activity" "$out/$level/${run}_$(basename "$activity")"
-    echo "handoff: $level: ${run} activity"
+  signed=build/signoff/$level
+
+  # layout, abstract, netlist and timing views from the flow
+  for ext in gds lef v def; do
+    take "$level" "build/$level/5_final.$ext" "$level.$ext"
   done
-  cp build/checks/ir/"$level"/*.png "$out/$level/" 2>/dev/null || { echo "handoff: no IR maps for $level"; exit 1; }
+  for corner in slow typical fast; do
+    take "$level" "build/$level/views/${level}_$corner.lib"
+  done
+
+  # parasitics and constraints of each corner and mode from the sign-off run
+  for corner in SS TT FF; do
+    take "$level" "$signed/parasitics/$corner.spef" "${level}_$corner.spef"
+  done
+  for mode in func shift capture; do
+    take "$level" "$signed/timing/$mode/SS/effective.sdc" "${level}_$mode.sdc"
+  done
+  take "$level" "constraints/$level/$level.sdc" "${level}_source.sdc"
+
+  # activity of the virus and sustained runs, and the IR maps
+  for run in virus workload; do
+    take "$level" "build/checks/power/$level/$run/activity/activity.tcl" "${level}_${run}_activity.tcl"
+  done
+  for net in VDD VSS; do
+    take "$level" "build/checks/ir/$level/$net.png" "${level}_ir_$net.png"
+  done
 done
 echo "handoff: views in $out"
