@@ -26,12 +26,14 @@ bumps: cluster-power-sources
 # Every level from RTL to GDS, each level's sign-off, then the project's own
 # checks of what sign-off does not measure. The tile goes first, because the
 # top's sign-off needs the tile's passing run on the same GDS.
+# SIGNOFF_FLAGS=--release applies the release bars as well.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final BLOCK=dae_tile NUM_THREADS=$(SIGNOFF_THREADS)
-	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS)
+	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) cluster-final cluster-views NUM_THREADS=$(SIGNOFF_THREADS)
-	-signoff run signoff/graph_cluster.toml -j $(SIGNOFF_THREADS)
+	-signoff run signoff/graph_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 # checks of the targets that sign-off does not measure
