@@ -44,20 +44,6 @@ power-ratio:
 	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
 	  --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
 
-# power of each unit in the two runs of power-ratio
-POWER_TABLE_DIR = $(CHECKS_DIR)/power/$(LEVEL)
-POWER_TABLE_WORKLOAD ?= $(POWER_TABLE_DIR)/workload
-POWER_TABLE_VIRUS ?= $(POWER_TABLE_DIR)/virus
-POWER_TABLE_NETLIST ?= build/$(LEVEL)/5_final.v
-power_table_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef)
-
-power-table:
-	$(check_level)
-	python3 scripts/power_table.py --level $(LEVEL) --netlist $(POWER_TABLE_NETLIST) \
-	  --liberty $(SLOW_LIB_FILES) $(power_table_macros) \
-	  --workload $(POWER_TABLE_WORKLOAD) --virus $(POWER_TABLE_VIRUS) \
-	  --csv $(POWER_TABLE_DIR)/units.csv --groups $(POWER_TABLE_DIR)/groups.csv
-
 # drop maps from the last whole sign-off run of a level
 IR_NETS = VDD VSS
 IR_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
@@ -67,7 +53,7 @@ ir-maps:
 	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(LEVEL).limits.toml \
 	  --liberty $(firstword $(SLOW_LIB_FILES)) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)
 
-.PHONY: scan-check power-ratio power-table ir-maps
+.PHONY: scan-check power-ratio ir-maps
 
 # Layout pictures, drawn from the final DEF of each level
 doc/pictures/dae_tile.png: build/dae_tile/5_final.def scripts/layout_picture.tcl
@@ -88,3 +74,18 @@ ir-pictures:
 	for level in dae_tile graph_cluster; do for net in $(IR_NETS); do \
 	  cp $(CHECKS_DIR)/ir/$$level/$$net.png doc/pictures/ir_$${level}_$$net.png || exit 1; done; done
 .PHONY: ir-pictures
+
+# power of each unit in the two runs of power-ratio
+POWER_TABLE_DIR = $(CHECKS_DIR)/power/$(LEVEL)
+POWER_TABLE_WORKLOAD ?= $(POWER_TABLE_DIR)/workload
+POWER_TABLE_VIRUS ?= $(POWER_TABLE_DIR)/virus
+POWER_TABLE_NETLIST ?= build/$(LEVEL)/5_final.v
+power_table_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef)
+
+power-table:
+	$(check_level)
+	python3 scripts/power_table.py --level $(LEVEL) --netlist $(POWER_TABLE_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES) $(power_table_macros) \
+	  --workload $(POWER_TABLE_WORKLOAD) --virus $(POWER_TABLE_VIRUS) \
+	  --csv $(POWER_TABLE_DIR)/units.csv --groups $(POWER_TABLE_DIR)/groups.csv
+.PHONY: power-table

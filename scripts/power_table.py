@@ -627,7 +627,7 @@ def main():
         table.append((unit, cells[unit], *(dynamic[run][unit] * 1e3 for run in names)))
     table.append((LEAKAGE, sum(cells.values()), *(leakage[run] * 1e3 for run in names)))
     if macro_count:
-        table.append((f"tiles ({macro_count}, from the tile's own run)", macro_count, *(macro_power[run] for run in names)))
+        table.append((f"tiles ({macro_count} macros, as sign-off counts them)", macro_count, *(macro_power[run] for run in names)))
     totals = [sum(row[2 + index] for row in table) for index in range(len(names))]
     table.append(("total", sum(cells.values()) + macro_count, *totals))
 
