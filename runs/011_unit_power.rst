@@ -321,7 +321,7 @@ Cluster
      - 0.2233
      - 0.1952
      - 0.874
-   * - tiles (8, from the tile's own run)
+   * - tiles (8 macros, as sign-off counts them)
      - 8
      - 37.3717
      - 37.3717
@@ -362,7 +362,9 @@ cluster's ratio of 1.148 in record 008 therefore holds 37.37 of the workload's
 2.10 times). Counted by hand with tile 0's workload figure from the tile-level
 run (3.899 mW) for each tile, the workload would be 5.790 + 8 x 3.899 =
 36.98 mW and the ratio 49.553 / 36.98 = 1.340. That is not a sign-off figure,
-and tile 0 stands for all eight tiles in it, as it does in sign-off.
+and tile 0 stands for all eight tiles in it, as it does in sign-off. The
+script takes the tiles' line from each run's report (``macro_power_mw``), so
+it follows whatever figure the power run was given for the tiles.
 
 What this means for the next virus
 ----------------------------------
