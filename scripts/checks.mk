@@ -85,3 +85,18 @@ ir-pictures:
 	for level in dae_tile graph_cluster; do for net in $(IR_NETS); do \
 	  cp $(CHECKS_DIR)/ir/$$level/$$net.png doc/pictures/ir_$${level}_$$net.png || exit 1; done; done
 .PHONY: ir-pictures
+
+# power of each unit in the two runs of power-ratio
+POWER_TABLE_DIR = $(CHECKS_DIR)/power/$(LEVEL)
+POWER_TABLE_WORKLOAD ?= $(POWER_TABLE_DIR)/workload
+POWER_TABLE_VIRUS ?= $(POWER_TABLE_DIR)/virus
+POWER_TABLE_NETLIST ?= build/$(LEVEL)/5_final.v
+power_table_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef)
+
+power-table:
+	$(check_level)
+	python3 scripts/power_table.py --level $(LEVEL) --netlist $(POWER_TABLE_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES) $(power_table_macros) \
+	  --workload $(POWER_TABLE_WORKLOAD) --virus $(POWER_TABLE_VIRUS) \
+	  --csv $(POWER_TABLE_DIR)/units.csv --groups $(POWER_TABLE_DIR)/groups.csv
+.PHONY: power-table
