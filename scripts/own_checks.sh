@@ -48,6 +48,10 @@ check cluster_cells make cluster-cells
 check power_ratio_tile make power-ratio LEVEL=dae_tile
 check power_ratio_cluster make power-ratio LEVEL=graph_cluster
 
+# power of each unit in both runs
+check power_table_tile make power-table LEVEL=dae_tile
+check power_table_cluster make power-table LEVEL=graph_cluster
+
 # IR maps at each level
 check ir_maps_tile make ir-maps LEVEL=dae_tile
 check ir_maps_cluster make ir-maps LEVEL=graph_cluster
