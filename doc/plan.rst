@@ -167,7 +167,11 @@ specification.
 Clock gates are ICG cells behind the wrapper ``clock_gate``, with their test
 enable driven by ``scan_en``. The data fields of queue entries, lane pipeline
 registers, update-buffer entries, spine FIFO entries and pass-through stages
-are gated by their write enables. Valid, ready, count and last-issued bits sit
+are gated by their write enables. So are the tile's input registers for
+response flits, chunk indices and configuration data, which load only with
+their valid, because the spine drives those buses to all eight tiles. The
+gather queue's age bits and update-buffer indices are clocked only with a
+reservation, and the update buffer's vertex fields only with an allocation. Valid, ready, count and last-issued bits sit
 on ungated flops, and every gate's enable includes the reset, so reset reaches
 every flop.
 

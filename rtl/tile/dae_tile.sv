@@ -126,6 +126,13 @@ module dae_tile
   assign scan_in_unread = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // gather the response ports by channel
+  logic [CHANNELS-1:0]                port_valid;
+  logic [CHANNELS-1:0][RSP_WIDTH-1:0] port_flit;
+
+  assign port_valid = {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid};
+  assign port_flit = {rsp3_flit, rsp2_flit, rsp1_flit, rsp0_flit};
+
   // register the reset and every input at the edge
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
@@ -140,16 +147,52 @@ module dae_tile
       cfg_valid_in <= 1'b0;
     end else begin
       credit_in <= req_credit;
-      response_valid <= {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid};
+      response_valid <= port_valid;
       chunk_valid_in <= chunk_valid;
       chunk_none_in <= chunk_none;
       cfg_valid_in <= cfg_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    response_flit <= {rsp3_flit, rsp2_flit, rsp1_flit, rsp0_flit};
+  // Load each data register only with its valid. The spine drives the
+  // response buses to all eight tiles, so an ungated register would follow
+  // the other tiles' flits in every cycle.
+  logic [CHANNELS-1:0] response_clk;
+  logic                chunk_clk;
+  logic                cfg_clk;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_response_port
+    clock_gate u_response_gate (
+      .clk(clk),
+      .enable(port_valid[c] | !reset_n),
+      .test_enable(scan_en),
+      .gated_clk(response_clk[c])
+    );
+
+    always_ff @(posedge response_clk[c]) begin
+      response_flit[c] <= port_flit[c];
+    end
+  end
+
+  clock_gate u_chunk_gate (
+    .clk(clk),
+    .enable(chunk_valid | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
     chunk_index_in <= chunk_index;
+  end
+
+  clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_valid | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     cfg_addr_in <= cfg_addr;
     cfg_data_in <= cfg_data;
   end
@@ -428,12 +471,6 @@ module dae_tile
   // reduced into its update-buffer entry by the sixth edge after it arrives.
   // The check looks back from that edge, because the simulators do not all
   // take a delay after the implication.
-  logic [CHANNELS-1:0]                port_valid;
-  logic [CHANNELS-1:0][RSP_WIDTH-1:0] port_flit;
-
-  assign port_valid = {rsp3_valid, rsp2_valid, rsp1_valid, rsp0_valid};
-  assign port_flit = {rsp3_flit, rsp2_flit, rsp1_flit, rsp0_flit};
-
   for (genvar c = 0; c < CHANNELS; c++) begin : g_latency
     logic [1:0] gather_arrival;
 

@@ -138,8 +138,19 @@ module gather_queue
     end
   end
 
+  // The age bits and the update-buffer entries change only with a
+  // reservation, so they are clocked only then.
+  logic order_clk;
+
+  clock_gate u_order_gate (
+    .clk(clk),
+    .enable(reserve_valid | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(order_clk)
+  );
+
   // make a new entry the youngest
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     if (!reset_n) begin
       age <= '0;
     end else begin
@@ -156,7 +167,7 @@ module gather_queue
   end
 
   // record the update-buffer entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge order_clk) begin
     for (int i = 0; i < GATHER_DEPTH; i++) begin
       if (!reset_n) begin
         update_entry[i] <= '0;

@@ -312,8 +312,17 @@ module update_buffer
     end
   end
 
-  // record the vertex
-  always_ff @(posedge clk) begin
+  // record the vertex, clocked only with an allocation
+  logic vertex_clk;
+
+  clock_gate u_vertex_gate (
+    .clk(clk),
+    .enable(alloc_valid | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
     for (int e = 0; e < UPDATE_ENTRIES; e++) begin
       if (!reset_n) begin
         vertex[e] <= '0;
