@@ -42,3 +42,8 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 MIN_CLOCK_LAYER = M4
 ROUTE_LAYER_ADJUSTMENT = 0.25
+
+# The top reaches the M3 and M5 pins from M4 and M6: keep the tile's own M6
+# wiring one micron clear of the pin edge.
+PIN_EDGE_KEEPOUT_LAYERS = M6
+PIN_EDGE_KEEPOUT_DEPTH = 1.0
