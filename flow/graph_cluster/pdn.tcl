@@ -195,3 +195,45 @@ proc cluster_open_pin_bands {half} {
     flow_progress "pdn: opened $cut M7 straps over the tiles' pin edges and dropped $dropped vias there"
 }
 cluster_open_pin_bands [expr {$::env(MACRO_HALO) - 0.1}]
+
+# The grid generator cuts the spine's M6 straps in the bands around the
+# tiles' own M6 wiring near their pin edge. With the M7 straps open there, a
+# piece between two cuts meets no via and floats: remove such pieces.
+proc cluster_drop_floating_pieces {layer_name} {
+    set block [flow_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set dropped 0
+    foreach net_name {VDD VSS} {
+        set vias {}
+        set pieces {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set name [[$box getBlockVia] getName]
+                    if {[string match "via[expr {[string index $layer_name 1] - 1}]_*" $name] ||
+                        [string match "via[string index $layer_name 1]_*" $name]} {
+                        lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                } elseif {[$box getTechLayer] eq $layer} {
+                    lappend pieces $box
+                }
+            }
+        }
+        foreach box $pieces {
+            set touched 0
+            foreach via $vias {
+                lassign $via x0 y0 x1 y1
+                if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+                    set touched 1
+                    break
+                }
+            }
+            if {!$touched} {
+                odb::dbSBox_destroy $box
+                incr dropped
+            }
+        }
+    }
+    flow_progress "pdn: removed $dropped floating $layer_name pieces"
+}
+cluster_drop_floating_pieces M6
