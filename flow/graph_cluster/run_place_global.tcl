@@ -24,12 +24,17 @@ cluster_stitch_chains $::env(BUILD_DIR)/scan_chains.txt
 # Put a buffer on every port, so that no port meets logic straight
 buffer_ports
 
-# Place again with timing, around the stitched chains, keeping none of the
-# placer's buffering so that this netlist stays the one that the
-# equivalence check is held to
+# Place again with timing, without the chains, so that no scan input pulls
+# a cell from where its logic wants it, and keep none of the placer's
+# buffering so that this netlist stays the one that the equivalence check
+# is held to
+cluster_unstitch_chains
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -keep_resize_below_overflow 0
-estimate_parasitics -placement
 flow_progress "place: timing-driven placement done"
+
+# Stitch the chains again in the order of this placement
+cluster_stitch_chains $::env(BUILD_DIR)/scan_chains.txt 1
+estimate_parasitics -placement
 
 check_constraints 2_1_global
 check_supplies 2_1_global 1

@@ -41,11 +41,17 @@ proc cluster_swap_flops {enable_port} {
 # Stitch the spine's flops into chains by location, one set of chains for
 # each clock domain, on the scan ports numbered from first. The tiles' own
 # chains reach their scan ports through the RTL and are not touched here.
-# Each domain's flops are cut into columns of equal count, and each chain
-# climbs the left half of its column and comes down the right half, as in
-# the tile. Columns go to the chains in the order of their scan inputs
-# along the south edge.
-proc cluster_stitch_domain {domain flops first chains max_length channel} {
+# Each domain's flops are cut into columns, and each chain snakes through
+# stripes of its column, up the first and down the next, so that both of
+# its ends lie at the pin edge. Columns go to the chains in the order of
+# their scan inputs along the south edge.
+#
+# The first stitch, on the placement without timing, cuts columns of equal
+# count and two stripes each, as in the tile. Stitched again on the timed
+# placement, a column boundary moves to the widest gap in x within half the
+# spare length of a chain, so that no chain spans the empty stretch between
+# the pass-through stages, and the stripes are about 10 um wide.
+proc cluster_stitch_domain {domain flops first chains max_length buffered channel} {
     set block [flow_block]
     set total [llength $flops]
     set length [expr {($total + $chains - 1) / $chains}]
@@ -65,13 +71,12 @@ proc cluster_stitch_domain {domain flops first chains max_length channel} {
     set ports [lsort -integer -index 0 $ports]
 
     set flops [lsort -integer -index 0 $flops]
+    set cuts [cluster_column_cuts $flops $chains $length $max_length $buffered]
+    set stripe_width [expr {$buffered ? 10.0 * [$block getDbUnitsPerMicron] : 0}]
     for {set rank 0} {$rank < $chains} {incr rank} {
         set chain [lindex $ports $rank 1]
-        set column [lrange $flops [expr {$rank * $length}] [expr {min(($rank + 1) * $length, $total) - 1}]]
-        set half [expr {[llength $column] / 2}]
-        set up [lsort -integer -index 1 [lrange $column 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $column $half end]]
-        set order [concat $up $down]
+        set column [lrange $flops [lindex $cuts $rank] [expr {[lindex $cuts $rank+1] - 1}]]
+        set order [cluster_column_order $column $stripe_width]
 
         # A chain must not end on a synchronizer's first stage, whose output
         # the crossing check takes for a metastable net
@@ -79,14 +84,9 @@ proc cluster_stitch_domain {domain flops first chains max_length channel} {
             set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
         }
 
-        # The spine's scan inputs drive nothing in the netlist, so their
-        # ports may have no net yet
-        set input [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
-        set previous [$input getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
-            $input connect $previous
-        }
+        # connect the chain's input, each flop to the next, and its output
+        set tail [cluster_chain_tail $chain $buffered]
+        set previous [cluster_chain_head $chain $buffered]
         foreach entry $order {
             set inst [lindex $entry 2]
             set scan_in [$inst findITerm SI]
@@ -100,9 +100,10 @@ proc cluster_stitch_domain {domain flops first chains max_length channel} {
             }
             set previous [$output_pin getNet]
         }
-        set output [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
-        $output disconnect
-        $output connect $previous
+        if {[$tail getNet] ne "NULL"} {
+            $tail disconnect
+        }
+        $tail connect $previous
 
         puts $channel "chain $chain $::env(SCAN_IN)\[$chain\] $::env(SCAN_OUT)\[$chain\] [llength $order] $domain"
         foreach entry $order {
@@ -112,7 +113,113 @@ proc cluster_stitch_domain {domain flops first chains max_length channel} {
     flow_progress "scan: stitched $total $domain flops into $chains chains of at most $length"
 }
 
-proc cluster_stitch_chains {chain_file} {
+# Ranks in the x order at which the columns start, and the total at the end
+proc cluster_column_cuts {flops chains length max_length at_gaps} {
+    set total [llength $flops]
+    set window [expr {$at_gaps ? ($max_length - $length) / 2 : 0}]
+    set cuts {0}
+    for {set boundary 1} {$boundary < $chains} {incr boundary} {
+        set ideal [expr {min($boundary * $length, $total)}]
+        set best $ideal
+        set widest -1
+        for {set cut [expr {max($ideal - $window, [lindex $cuts end] + 1)}]} {$cut <= min($ideal + $window, $total - 1)} {incr cut} {
+            set gap [expr {[lindex $flops $cut 0] - [lindex $flops $cut-1 0]}]
+            if {$gap > $widest || ($gap == $widest && abs($cut - $ideal) < abs($best - $ideal))} {
+                set best $cut
+                set widest $gap
+            }
+        }
+        lappend cuts $best
+    }
+    lappend cuts $total
+    return $cuts
+}
+
+# A column's flops in chain order: through an even number of stripes of
+# equal count, up the first and down the next. A width of 0 gives two.
+proc cluster_column_order {column stripe_width} {
+    set count [llength $column]
+    set stripes 2
+    if {$stripe_width > 0 && $count > 0} {
+        set span [expr {[lindex $column end 0] - [lindex $column 0 0]}]
+        set stripes [expr {2 * max(1, int(ceil($span / (2.0 * $stripe_width))))}]
+        set stripes [expr {max(2, min($stripes, $count - $count % 2))}]
+    }
+    set order {}
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set part [lrange $column [expr {$stripe * $count / $stripes}] [expr {($stripe + 1) * $count / $stripes - 1}]]
+        if {$stripe % 2 == 0} {
+            lappend order {*}[lsort -integer -index 1 $part]
+        } else {
+            lappend order {*}[lsort -integer -decreasing -index 1 $part]
+        }
+    }
+    return $order
+}
+
+# The net that a chain's first scan input takes: the scan input port's own
+# net, or the output of the port's buffer once the ports are buffered. The
+# spine's scan inputs drive nothing in the netlist, so a port may have no
+# net yet.
+proc cluster_chain_head {chain buffered} {
+    set block [flow_block]
+    set input [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
+        $input connect $net
+        return $net
+    }
+    if {!$buffered} {
+        return $net
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        flow_fail "scan: $::env(SCAN_IN)\[$chain\] has no port buffer"
+    }
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+}
+
+# The pin that takes a chain's last output: the scan output port, or the
+# input of the port's buffer once the ports are buffered
+proc cluster_chain_tail {chain buffered} {
+    set output [[flow_block] findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    if {!$buffered} {
+        return $output
+    }
+    set net [$output getNet]
+    set drivers {}
+    if {$net ne "NULL"} {
+        set drivers [$net getITerms]
+    }
+    if {[llength $drivers] != 1 || ![string match BUF* [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+        flow_fail "scan: $::env(SCAN_OUT)\[$chain\] has no port buffer"
+    }
+    return [[[lindex $drivers 0] getInst] findITerm A]
+}
+
+# Take every spine scan input and scan output off its chain, so that a
+# placement sees no chain until the flops are stitched again
+proc cluster_unstitch_chains {} {
+    set block [flow_block]
+    foreach inst [$block getInsts] {
+        if {[scan_is_flop $inst] && [[$inst findITerm SI] getNet] ne "NULL"} {
+            [$inst findITerm SI] disconnect
+        }
+    }
+    for {set chain $::env(SCAN_CORE_FIRST)} {$chain < $::env(SCAN_RING_FIRST) + $::env(SCAN_RING_CHAINS)} {incr chain} {
+        set tail [cluster_chain_tail $chain 1]
+        if {[$tail getNet] ne "NULL"} {
+            $tail disconnect
+        }
+    }
+    flow_progress "scan: took the spine's chains apart for placement"
+}
+
+# Stitch every spine chain, or stitch them again in the order of a later
+# placement. Once the ports are buffered, each chain runs from its scan
+# input's buffer to its scan output's buffer.
+proc cluster_stitch_chains {chain_file {buffered 0}} {
     set domains [dict create $::env(CLOCK_PORT) {} $::env(RING_CLOCK_PORT) {}]
     foreach inst [[flow_block] getInsts] {
         if {![scan_is_flop $inst]} {
@@ -130,11 +237,13 @@ proc cluster_stitch_chains {chain_file} {
     puts $channel "# Scan chains of the spine. Each flop's SI takes the QN of the flop before it, so every stage inverts the shifted value."
     puts $channel "# chain NUMBER SCAN_IN SCAN_OUT LENGTH CLOCK, then one flop a line from scan input to scan output"
     cluster_stitch_domain $::env(CLOCK_PORT) [dict get $domains $::env(CLOCK_PORT)] \
-        $::env(SCAN_CORE_FIRST) $::env(SCAN_CORE_CHAINS) $::env(SCAN_MAX_LENGTH) $channel
+        $::env(SCAN_CORE_FIRST) $::env(SCAN_CORE_CHAINS) $::env(SCAN_MAX_LENGTH) $buffered $channel
     cluster_stitch_domain $::env(RING_CLOCK_PORT) [dict get $domains $::env(RING_CLOCK_PORT)] \
-        $::env(SCAN_RING_FIRST) $::env(SCAN_RING_CHAINS) $::env(SCAN_MAX_LENGTH) $channel
+        $::env(SCAN_RING_FIRST) $::env(SCAN_RING_CHAINS) $::env(SCAN_MAX_LENGTH) $buffered $channel
     close $channel
 
-    set removed [scan_remove_dead_drivers]
-    flow_progress "scan: removed $removed tie cells and buffers that drove the scan outputs"
+    if {!$buffered} {
+        set removed [scan_remove_dead_drivers]
+        flow_progress "scan: removed $removed tie cells and buffers that drove the scan outputs"
+    }
 }
