@@ -296,6 +296,56 @@ set want_chains [expr {$::env(SCAN_CORE_CHAINS) + $::env(SCAN_RING_CHAINS)}]
 result scan_chains [expr {$chains == $want_chains && [llength $wrong] == 0}] \
     [expr {[llength $wrong] ? [join $wrong {; }] : "$chains spine chains of at most $::env(SCAN_MAX_LENGTH) flops, one clock each"}]
 
+# Check that every scan input sits near the flop that drives it, through
+# any buffers that repair put on the way, so that no scan input hangs at
+# the far end of a functional net
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set hops 0
+set long_hops 0
+set longest {0 ""}
+foreach inst [$block getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$scan_in getNet]]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+        continue
+    }
+    lassign [centre $inst] x y
+    lassign [centre $driver] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    incr hops
+    if {$distance > $::env(SCAN_HOP_LIMIT)} {
+        incr long_hops
+    }
+    if {$distance > [lindex $longest 0]} {
+        set longest [list $distance [$inst getName]]
+    }
+}
+result scan_hops [expr {$hops > 0 && $long_hops == 0}] \
+    [format "%d of %d scan hops between flops over %s um, the longest %.1f um into %s" \
+        $long_hops $hops $::env(SCAN_HOP_LIMIT) {*}$longest]
+
 puts "flow: $passed passed, $failed failed"
 if {$failed > 0} {
     exit 1

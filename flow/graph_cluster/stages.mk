@@ -127,9 +127,15 @@ power-sources: $(BUILD_DIR)/power_sources.toml
 $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/floorplan.stamp $(BLOCK_DIR)/power_sources.tcl
 	$(call pnr_command,$(BLOCK_DIR)/power_sources.tcl,$(BUILD_DIR)/logs/power_sources.log)
 
-# The top's own floorplan check, on the detailed placement
+# The top's own floorplan check, on the detailed placement. A scan hop
+# from flop to flop may be at most SCAN_HOP_LIMIT um long. A hop across the
+# pass-through band is about 20 um, and a turn in a sparse column up to
+# about 47 um, while the hop that left a scan input at the far end of an
+# output net was 75 um.
+SCAN_HOP_LIMIT = 60
 check: $(BUILD_DIR)/place.stamp
-	$(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
+	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
+
 
 # Timing across both levels, in every mode, from each level's final
 # netlist and parasitics. Sign-off's own netlists and parasitics can stand
