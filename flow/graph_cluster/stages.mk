@@ -56,7 +56,8 @@ flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
   else exit 1; fi
 pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(BLOCK_DIR)/$(4),$(BUILD_DIR)/logs/$(1).log))
 
-.PHONY: synth early-netlist tile-hot floorplan place-global place cts route final power-sources check flat-timing flow_always
+.PHONY: synth early-netlist tile-hot floorplan place-global place cts route final power-sources check flat-timing \
+  net-report flow_always
 flow_always:
 
 synth: $(BUILD_DIR)/synth.stamp
@@ -136,6 +137,11 @@ SCAN_HOP_LIMIT = 60
 check: $(BUILD_DIR)/place.stamp
 	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
 
+# Driver, loads, routed length and slow-corner slews of the nets named in
+# NET_REPORT_NETS, on the final layout
+net-report:
+	@mkdir -p $(BUILD_DIR)/logs
+	NET_REPORT_NETS='$(NET_REPORT_NETS)' $(call pnr_command,scripts/net_report.tcl,$(BUILD_DIR)/logs/net_report.log)
 
 # Timing across both levels, in every mode, from each level's final
 # netlist and parasitics. Sign-off's own netlists and parasitics can stand
