@@ -182,6 +182,14 @@ own scan ports. The spine has 12 core chains and 2 ring chains. The top brings
 each of the 142 chains to its own ``scan_in`` and ``scan_out`` bit on the south
 edge.
 
+The spine's timed placement runs without its chains, which are then stitched
+again in the order of that placement. A chain stitched before the timed
+placement kept scan inputs where the first placement had put them, while
+timing pulled their drivers tens of microns toward their logic, and the
+placer then dragged functional loads along to the stranded scan input
+(``runs/012_scan_slew.rst``). No scan hop between two spine flops may exceed
+60 um, which the cluster's floorplan check enforces.
+
 Port budgets
 ------------
 
