@@ -2,7 +2,8 @@ Scan slew miss of the cluster, cleared at the stitch
 ====================================================
 
 The cluster's last sign-off failed its electrical check on two pins of one
-spine net, 0.3254 ns against the 0.32 ns slew limit at SS (run 006). The net
+spine net, 0.3254 ns against the 0.32 ns slew limit at SS (run 013,
+``runs/006_cluster_slew.rst``). The net
 is the output of the channel 0 request register ``mem_req_flit[41]``, and
 one of its two loads is the scan input of the next flop in its chain.
 
@@ -53,9 +54,10 @@ The hop before it in the chain shows the same pattern. The net from
 ``mem_req_flit[41]`` runs 69.3 um, and its functional load ``_12965_``
 sits beside that scan input, at 321.8 ps by the flow's extraction.
 
-Across the spine, the cluster's floorplan check (``make cluster-check``,
-on ``2_place``) counted 74 scan hops between flops over 20 um and 6 over
-60 um. The longest was 332.9 um, where chain 141 runs from the east
+Across the spine, the cluster's floorplan check
+(``scripts/cluster_floorplan_check.tcl`` on ``2_place``, with
+``SCAN_HOP_LIMIT`` at 20 and at 60) counted 74 scan hops between flops over
+20 um and 6 over 60 um. The longest was 332.9 um, where chain 141 runs from the east
 pass-through stage to ``u_pt_west.out_valid`` at the west edge and back,
 through repair buffers.
 
@@ -63,10 +65,10 @@ Cause
 -----
 
 The chains were stitched on a first placement without timing, and the
-timed placement then ran with the chains in place. In the first placement
-``mem_req_flit[41]`` stood among its chain neighbours near x = 130 um (the
-stitch puts neighbours in one half column), so it was stitched between
-``tile_chunk_none[2]`` and ``tile_chunk_valid[3]``. Timing then pulled it
+timed placement then ran with the chains in place. The first placement is
+not kept, but the stitch makes two flops neighbours only when they share a
+half column, so ``mem_req_flit[41]`` then stood near ``tile_chunk_none[2]``
+and ``tile_chunk_valid[3]``, at x = 128 to 140 um. Timing then pulled it
 73 um east to its data logic, while its chain neighbours stayed in the
 dispenser. Because the net already had to reach x = 128 um for the scan
 input, the placer put the output inverter beside that scan input at no cost
@@ -157,7 +159,7 @@ e696a95, which gave the figures of run 013.
    * - Scan hops between flops over 20 um and over 60 um, longest
      - 74 and 6, 332.9 um
      - 10 and 0, 46.8 um
-     - ``make cluster-check``
+     - ``make cluster-check``, with ``SCAN_HOP_LIMIT=20`` and the default 60
    * - Scan shift through every chain
      - 142 chains passed (own checks, README)
      - 142 chains passed
@@ -197,8 +199,10 @@ committed.
 - The same with the second placement incremental: the final WNS fell to
   +13.0 ps.
 - A second stitch after the timed placement without taking the chains out
-  of it: the inverter stays where the old scan input drew it, and in one
-  build its net reached 358 ps by the flow's extraction.
+  of it. The inverter stays where the old scan input drew it, so the net
+  still runs about 74 um from the ``SDFHx1``. One build passed sign-off's
+  slew items (setup +53.0 ps, hold +6.7 ps), and another with a different
+  chain order reached 358 ps on that net by the flow's extraction.
 - Stripes of equal width rather than equal count: the router stage's repair
   found 77 failing endpoints after global routing and added 14,630 buffers,
   and the final WNS was -31.1 ps.
