@@ -136,6 +136,14 @@ e696a95, which gave the figures of run 013.
      - pass, 7 of 7 (run 013)
      - pass, 7 of 7
      - ``signoff run signoff/graph_cluster.toml --only lvs -j 2``
+   * - Placement, equivalence, crossings, routing, DRC
+     - pass (run 013)
+     - pass, with 0 router and 0 DRC violations
+     - ``signoff run signoff/graph_cluster.toml --only crossings,equiv,routing,placement,drc -j 4``
+   * - Placed cells and signal wire length, sign-off
+     - 23,539 and 542,659 um (run 013)
+     - 21,874 and 531,360 um
+     - the same
    * - Net ``_00042_``, routed
      - 80.7 um
      - 6.5 um
@@ -186,6 +194,11 @@ covers a failure:
    PASS  clocks       24 of 24 items passed, 830 s
    figures: period_ns=1 setup_slack_ns=0.059658 hold_slack_ns=0.00797
    PASS  lvs          7 of 7 items passed, 161 s
+   PASS  placement    4 of 4 items passed, 14 s
+   PASS  equiv        6 of 6 items passed, 27 s
+   PASS  crossings    7 of 7 items passed, 38 s
+   PASS  routing      6 of 6 items passed, 267 s
+   PASS  drc          3 of 3 items passed, 1487 s
 
 Tried and not taken
 -------------------
@@ -210,9 +223,9 @@ committed.
 Not run
 -------
 
-The whole sign-off was not run. Its equivalence, crossing, routing, DRC,
-power and IR checks were not run on the new layout. The chain order does
-not change the function with ``scan_en`` at 0, and the synchronizers' first
-stages end no chain, but these were not checked by sign-off. The tile is
-unchanged. Its stitch in ``flow/common/scan.tcl`` still runs before its
-timed placement and may strand scan inputs in the same way.
+The whole sign-off was not run. Of its checks, those named above ran on the
+new layout, and the others did not, among them power, IR, parasitics, the
+gate-level simulation and the mutants. The DRC deck ran on 159 of the die's
+792 windows, as sign-off draws them. The tile is unchanged. Its stitch in
+``flow/common/scan.tcl`` still runs before its timed placement and may
+strand scan inputs in the same way.
