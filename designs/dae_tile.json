@@ -62,7 +62,8 @@
       "+test=link_skew",
       "+test=workload",
       "+test=virus",
-      "+test=stall"
+      "+test=stall",
+      "+test=capture"
     ]
   },
   "flow": {

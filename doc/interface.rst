@@ -503,6 +503,8 @@ ignores ``mem<c>_rsp_valid`` and ``mem<c>_req_credit``.
 Ring reset
 ~~~~~~~~~~
 
+Through its synchronizer the ring reset acts at the ``ring_clk`` edges from
+the third after ``ring_rst_n`` falls to the second after it rises.
 ``pt_out_valid`` is low from the third ``ring_clk`` edge after ``ring_rst_n``
 falls. A flit presented with ``pt_in_valid`` at a ``ring_clk`` edge from 4
 cycles after ``ring_rst_n`` rises is passed through. Flits presented earlier,
@@ -518,11 +520,21 @@ Pass-through
 
 A flit with ``pt_in_valid`` high at a ``ring_clk`` edge appears on
 ``pt_out_valid`` and ``pt_out_data`` after exactly two ``ring_clk`` edges, one
-flit a cycle, with no flow control. While ``pt_out_valid`` is low,
-``pt_out_data`` holds the data of the last flit, so the bus does not toggle
-between flits. It is unknown before the first flit after power-up, and
-from the assertion of a ring reset until the first flit after it, because the
-data stages are loaded while the reset is asserted.
+flit a cycle, with no flow control.
+
+The two data stages are clock-gated by their valid bits. The first loads
+``pt_in_data`` at each edge at which ``pt_in_valid`` is high. The second loads
+the first stage's data at the next edge, when the first stage holds a flit. At
+every edge at which the ring reset acts, both stages load whatever the valid,
+so that the reset reaches every flop. Neither loads at any other edge.
+
+Out of reset, ``pt_out_data`` therefore holds the data of the last flit while
+``pt_out_valid`` is low, and the bus does not toggle between flits. At the
+first edge at which a ring reset acts, ``pt_out_data`` takes what the first
+stage held, which is the data of the last flit presented before that edge.
+From the next edge until the reset stops acting, it shows ``pt_in_data`` of two
+edges before, flit or not. After power-up it is unknown until a flit or a ring
+reset has passed both stages.
 
 Test modes
 ----------
@@ -548,7 +560,25 @@ Test modes
      - 1.0 ns and 0.8 ns
 
 In test mode each reset port drives its domain directly, in place of its
-synchronizer, so the tester controls reset. Every chain holds flops of one
+synchronizer, so the tester controls reset. A reset then acts at every edge
+of its clock at which the port is low, two edges earlier than through the
+synchronizer at both ends of the pulse. The minimum lengths of Resets still
+apply. For ``ring_rst_n`` this means:
+
+* ``pt_out_valid`` is low from the first ``ring_clk`` edge after ``ring_rst_n``
+  falls, so flits in flight are dropped at once.
+* A flit is passed through when ``ring_rst_n`` is high at the edge that takes
+  it and at the next edge.
+* Both data stages load at every edge at which ``ring_rst_n`` is low.
+
+For ``rst_n`` it means:
+
+* ``mem<c>_req_valid`` and ``mem<c>_rsp_credit`` are low from the second cycle
+  after ``rst_n`` falls, counted as in Core reset and the link.
+* The cluster leaves reset at the first ``clk`` edge after ``rst_n`` rises, so
+  its first response credit appears 17 cycles after that edge.
+
+Every chain holds flops of one
 clock domain and at most 400 flops. Chain ``16t + k`` is chain ``k`` of tile
 ``t`` (0 to 127), chains 128 to 139 are the spine's ``clk`` chains, and 140 and
 141 its ``ring_clk`` chains. The order and inversion of each chain are written
@@ -625,6 +655,13 @@ The tile's request credit counter is zero after reset. The spine returns
 own release. The tile leaves reset two cycles after the spine, through the
 spine's reset register for that tile and its own, and the credit passes two
 registers on its way, so the tile counts every one.
+
+Each ``rsp<c>_flit`` comes from a register in the spine, shared by all tiles.
+It loads the flit of channel ``c`` at each edge at which ``mem<c>_rsp_valid``
+is high, and at every edge at which the spine's reset acts, so that the reset
+reaches every flop. It holds at every other edge, so the buses do not toggle
+between responses. A tile reads ``rsp<c>_flit`` only with its
+``rsp<c>_valid``.
 
 At the start of a phase the tile clears ``drop_count`` and pulses
 ``chunk_req``. After each grant it processes the chunk, pulses ``chunk_done``
