@@ -194,6 +194,16 @@ No other tile tag is ever issued. In particular ``0xFF`` and every tag from
 ``0x40`` to ``0x7F`` with bits [5:3] not zero are never issued, so a response
 that carries one of them is always dropped.
 
+An entry's ``GATHER`` and its weight ``READ`` carry different tags, and each
+tag is reserved only from the cycle in which the tile sends its own request.
+The tile sends the weight ``READ`` after the ``GATHER``. A response with the
+weight tag of an entry whose ``GATHER`` has been sent but whose weight
+``READ`` has not is therefore dropped and counted like any other stray
+response (see Tile ports). The entry keeps waiting and takes its weight from
+the response to its own ``READ``. Note that a tile's request waits in the
+tile's FIFO in the spine before it reaches the ports, so the tile may have
+sent a ``READ`` some cycles before it is seen there.
+
 Link credits
 ------------
 
@@ -210,9 +220,11 @@ one-cycle pulse worth one flit.
   flit. The network sends a response only with a credit. The cluster never
   refuses a response and never holds one back once the link is up.
 
-The spine may put any request on any channel that has a credit. Requests are
-unordered with respect to each other, in the network and in the cluster, and
-their responses may return on any channel and in any order. A ``WRITE`` is
+The spine may put any request on any channel that has a credit. The requests
+of one tile leave the cluster in the order in which the tile sent them, at
+most one a cycle. Requests are otherwise unordered with respect to each other,
+in the network and in the cluster, and their responses may return on any
+channel and in any order. A ``WRITE`` is
 acknowledged by a response once it has been performed.
 
 Registers
@@ -651,7 +663,7 @@ only wire to the spine, which registers its end too. All ports are on ``clk``.
      - responses dropped since the last start, saturating at 255
 
 The tile's request credit counter is zero after reset. The spine returns
-``SPINE_FIFO_DEPTH`` initial credits one a cycle, starting 2 cycles after its
+``SPINE_FIFO_DEPTH`` (6) initial credits one a cycle, starting 2 cycles after its
 own release. The tile leaves reset two cycles after the spine, through the
 spine's reset register for that tile and its own, and the credit passes two
 registers on its way, so the tile counts every one.
