@@ -410,6 +410,20 @@ At the end of each chunk the cluster writes the chunk's changed word at
 ``32k + i`` was written. For add, it equals the frontier word. You detect
 convergence when every changed word of a phase is zero.
 
+Gather lanes
+~~~~~~~~~~~~
+
+A tile reduces its gathers in two lanes, each with a gather queue of 16
+entries, and the tag of a ``GATHER`` names its lane ``l`` and its entry
+``eeee``. An entry is ready once its gathered value has arrived and, with the
+edge-weight addend, its weight too. Each lane takes one ready entry a cycle,
+the oldest first, which is the entry whose ``GATHER`` the tile sent first. A
+vertex is finished when the last of its gathers has been taken. The tile
+writes back vertices that finish in different cycles in the order in which
+they finish, as long as it has request credits. So when the last gathers of
+two vertices wait in one lane and become ready in the same cycle, the vertex
+whose gather was sent first is written first.
+
 Completion
 ~~~~~~~~~~
 
