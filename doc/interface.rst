@@ -200,9 +200,9 @@ The tile sends the weight ``READ`` after the ``GATHER``. A response with the
 weight tag of an entry whose ``GATHER`` has been sent but whose weight
 ``READ`` has not is therefore dropped and counted like any other stray
 response (see Tile ports). The entry keeps waiting and takes its weight from
-the response to its own ``READ``. Note that a tile's request waits in the
-tile's FIFO in the spine before it reaches the ports, so the tile may have
-sent a ``READ`` some cycles before it is seen there.
+the response to its own ``READ``. Note that a request waits in its tile's
+FIFO in the spine before it reaches the ports, so a tile may have sent a
+``READ`` some cycles before it is seen there.
 
 Link credits
 ------------
@@ -224,8 +224,8 @@ The spine may put any request on any channel that has a credit. The requests
 of one tile leave the cluster in the order in which the tile sent them, at
 most one a cycle. Requests are otherwise unordered with respect to each other,
 in the network and in the cluster, and their responses may return on any
-channel and in any order. A ``WRITE`` is
-acknowledged by a response once it has been performed.
+channel and in any order. A ``WRITE`` is acknowledged by a response once it
+has been performed.
 
 Registers
 ---------
@@ -604,11 +604,10 @@ For ``rst_n`` it means:
 * The cluster leaves reset at the first ``clk`` edge after ``rst_n`` rises, so
   its first response credit appears 17 cycles after that edge.
 
-Every chain holds flops of one
-clock domain and at most 400 flops. Chain ``16t + k`` is chain ``k`` of tile
-``t`` (0 to 127), chains 128 to 139 are the spine's ``clk`` chains, and 140 and
-141 its ``ring_clk`` chains. The order and inversion of each chain are written
-by the flow with the layout.
+Every chain holds flops of one clock domain and at most 400 flops. Chain
+``16t + k`` is chain ``k`` of tile ``t`` (0 to 127), chains 128 to 139 are the
+spine's ``clk`` chains, and 140 and 141 its ``ring_clk`` chains. The order and
+inversion of each chain are written by the flow with the layout.
 
 Throughput
 ----------
@@ -677,8 +676,8 @@ only wire to the spine, which registers its end too. All ports are on ``clk``.
      - responses dropped since the last start, saturating at 255
 
 The tile's request credit counter is zero after reset. The spine returns
-``SPINE_FIFO_DEPTH`` (6) initial credits one a cycle, starting 2 cycles after its
-own release. The tile leaves reset two cycles after the spine, through the
+``SPINE_FIFO_DEPTH`` (6) initial credits one a cycle, starting 2 cycles after
+its own release. The tile leaves reset two cycles after the spine, through the
 spine's reset register for that tile and its own, and the credit passes two
 registers on its way, so the tile counts every one.
 
