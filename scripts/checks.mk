@@ -100,3 +100,18 @@ power-table:
 	  --workload $(POWER_TABLE_WORKLOAD) --virus $(POWER_TABLE_VIRUS) \
 	  --csv $(POWER_TABLE_DIR)/units.csv --groups $(POWER_TABLE_DIR)/groups.csv
 .PHONY: power-table
+
+# IR drop hot spots of a level, with the cells under them and the straps over them
+IR_HOTSPOT_BIN = $(if $(filter $(TILE_LEVEL),$(LEVEL)),5,10)
+IR_HOTSPOT_COUNT = 5
+IR_HOTSPOT_DIR ?= $(IR_SIGNOFF_DIR)/ir
+IR_HOTSPOT_POWER ?= $(IR_SIGNOFF_DIR)/power/instances.tsv
+IR_HOTSPOT_DEF ?= build/$(LEVEL)/5_final.def
+ir_hotspot_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef)
+
+ir-hotspots:
+	$(check_level)
+	python3 scripts/ir_hotspots.py --level $(LEVEL) --ir-dir $(IR_HOTSPOT_DIR) --power $(IR_HOTSPOT_POWER) \
+	  --def $(IR_HOTSPOT_DEF) $(ir_hotspot_macros) --liberty $(firstword $(SLOW_LIB_FILES)) \
+	  --bin $(IR_HOTSPOT_BIN) --count $(IR_HOTSPOT_COUNT) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)/hotspots.rst
+.PHONY: ir-hotspots
