@@ -56,6 +56,10 @@ check power_table_cluster make power-table LEVEL=graph_cluster
 check ir_maps_tile make ir-maps LEVEL=dae_tile
 check ir_maps_cluster make ir-maps LEVEL=graph_cluster
 
+# hot spots of each rail with what lies under them
+check ir_hotspots_tile make ir-hotspots LEVEL=dae_tile
+check ir_hotspots_cluster make ir-hotspots LEVEL=graph_cluster
+
 echo "own checks: failed: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
