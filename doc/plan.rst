@@ -281,14 +281,16 @@ script on the frozen database and a sign-off configuration of its own.
 
 The outlines follow from the frozen RTL and the specification's 58%
 utilization. The tile holds 3,578.7 um2 of cells after the scan swap and
-29.9 um2 of taps, so its core must be sqrt((3,578.7 + 29.9) / 0.58) = 78.84 um
-a side, rounded up to whole row pairs, and its die adds four rows (1.08 um) on
+29.9 um2 of taps, so its core must be sqrt((3,578.7 + 29.9) / 0.58) = 78.88 um
+a side, 78.84 um in whole row pairs, and its die adds four rows (1.08 um) on
 each side for pin access, 81.00 um in all. The cluster is then
 4 x 81.00 + 3 x 9.72 = 353.16 um wide, with channels of 9.72 um (180
 placement sites), and 2 x 81.00 + 50.22 = 212.22 um high, with a spine of
 50.22 um (93 row pairs). The specification's limits hold these outlines as
 goals on the die area: at most 6,562 um2 for the tile (81.00 um square, 6,561
-um2) and at most 74,950 um2 for the cluster (74,947.6 um2).
+um2) and at most 74,950 um2 for the cluster (74,947.6 um2). The clock gates
+added after freeze (the power record of the tile's gating) raise the tile's
+cells to 3,585.4 um2, 58.2% of the same core.
 
 Size
 ~~~~
