@@ -117,3 +117,8 @@ Runs are the testbench runs named by their ``+test`` plusarg.
      - serious
      - Both edges of each reset pass through a two-flop synchronizer without an asynchronous clear; clocks run during reset, and the minimum lengths include the assertion delay.
      - crossing check at sign-off, ``reset_both``
+   * - N7
+     - A tile streaming alone sends 6 ``GATHER`` requests in every 7 cycles, not one a cycle: its request credit loop is 7 cycles (tile output register, spine input register, FIFO, two allocator stages, two credit registers) against 6 FIFO places, so R14's depth does not cover the loop.
+     - minor
+     - None at freeze. The cluster's rate needs half a gather a cycle per tile and is met; a depth of 7 would let one tile reach its own limit.
+     - ``virus`` (``virus_tile_at_limit`` measures 857 per 1,000 cycles)
