@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements in three passes: ordinary
 operation, limits and errors and mode changes, and the budgets. A second
-reading added the cases N1 to N6. Each row gives the failing case that was
+reading added the cases N1 to N6, and the power virus showed N7. Each row gives the failing case that was
 worked through the plan, its severity, the fix now in the plan or the
 interface specification, and the testbench run or flow run that covers it.
 Runs are the testbench runs named by their ``+test`` plusarg.

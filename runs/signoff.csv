@@ -1,5 +1,5 @@
 name,figure,value
-dae_tile,bench_cycles,996
+dae_tile,bench_cycles,2149
 dae_tile,bench_edge_updates_avg_per_kcycle,3376
 dae_tile,bench_edge_updates_bound_per_kcycle,3960
 dae_tile,bench_edge_updates_per_kcycle,4000
@@ -7,24 +7,26 @@ dae_tile,bench_gather_issue_window_cycles,466
 dae_tile,bench_gather_queue_stall_cycles,66
 dae_tile,bench_gather_request_gap_max,5
 dae_tile,bench_gathers_in_flight_max,22
-dae_tile,bench_virus_channel_use_pct,99
-dae_tile,bench_virus_window_end_ns,931
-dae_tile,bench_virus_window_start_ns,263
+dae_tile,bench_virus_channel_use_pct,100
+dae_tile,bench_virus_tile0_gathers_per_kcycle,857
+dae_tile,bench_virus_tile0_in_flight_min,24
+dae_tile,bench_virus_window_end_ns,1061
+dae_tile,bench_virus_window_start_ns,157
 dae_tile,bench_workload_slots_per_vertex_x100,512
 dae_tile,bench_workload_window_end_ns,1163
 dae_tile,bench_workload_window_start_ns,153
-dae_tile,cell_area_um2,3900.89
+dae_tile,cell_area_um2,3902.25
 dae_tile,core_area_um2,6215.75
 dae_tile,die_area_um2,6561
 dae_tile,excepted_endpoints,0
 dae_tile,exceptions,2
-dae_tile,hold_slack_ns,0.007344
+dae_tile,hold_slack_ns,0.006752
 dae_tile,period_ns,1
-dae_tile,power_mw,4.67146
-dae_tile,setup_slack_ns,0.025271
-dae_tile,synth_cells,19728
-dae_tile,timed_endpoints,31443
-dae_tile,wire_length_um,150088
+dae_tile,power_mw,5.18688
+dae_tile,setup_slack_ns,0.034581
+dae_tile,synth_cells,19858
+dae_tile,timed_endpoints,31470
+dae_tile,wire_length_um,163038
 graph_cluster,bench_cycles,996
 graph_cluster,bench_edge_updates_avg_per_kcycle,3376
 graph_cluster,bench_edge_updates_bound_per_kcycle,3960
