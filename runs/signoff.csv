@@ -27,7 +27,7 @@ dae_tile,setup_slack_ns,0.034581
 dae_tile,synth_cells,19858
 dae_tile,timed_endpoints,31470
 dae_tile,wire_length_um,163038
-graph_cluster,bench_cycles,996
+graph_cluster,bench_cycles,2149
 graph_cluster,bench_edge_updates_avg_per_kcycle,3376
 graph_cluster,bench_edge_updates_bound_per_kcycle,3960
 graph_cluster,bench_edge_updates_per_kcycle,4000
@@ -35,22 +35,24 @@ graph_cluster,bench_gather_issue_window_cycles,466
 graph_cluster,bench_gather_queue_stall_cycles,66
 graph_cluster,bench_gather_request_gap_max,5
 graph_cluster,bench_gathers_in_flight_max,22
-graph_cluster,bench_virus_channel_use_pct,99
-graph_cluster,bench_virus_window_end_ns,931
-graph_cluster,bench_virus_window_start_ns,263
+graph_cluster,bench_virus_channel_use_pct,100
+graph_cluster,bench_virus_tile0_gathers_per_kcycle,857
+graph_cluster,bench_virus_tile0_in_flight_min,24
+graph_cluster,bench_virus_window_end_ns,1061
+graph_cluster,bench_virus_window_start_ns,157
 graph_cluster,bench_workload_slots_per_vertex_x100,512
 graph_cluster,bench_workload_window_end_ns,1163
 graph_cluster,bench_workload_window_start_ns,153
-graph_cluster,cell_area_um2,3945.92
+graph_cluster,cell_area_um2,3832.34
 graph_cluster,core_area_um2,16877.5
 graph_cluster,die_area_um2,74947.6
 graph_cluster,excepted_endpoints,68
 graph_cluster,exceptions,10
-graph_cluster,hold_slack_ns,0.007804
+graph_cluster,hold_slack_ns,0.00872
 graph_cluster,max_delays_ns,11.8
 graph_cluster,period_ns,1
-graph_cluster,power_mw,49.5533
-graph_cluster,setup_slack_ns,0.04914
-graph_cluster,synth_cells,11816
+graph_cluster,power_mw,58.4918
+graph_cluster,setup_slack_ns,0.059278
+graph_cluster,synth_cells,11826
 graph_cluster,timed_endpoints,39581
-graph_cluster,wire_length_um,542659
+graph_cluster,wire_length_um,534226
