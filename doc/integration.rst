@@ -3,96 +3,164 @@ Integration notes
 
 The graph cluster is handed over as one hard block, ``graph_cluster``, which
 holds eight copies of the hardened tile ``dae_tile``. You place it sixteen
-times on the processor. This page lists what the chip must provide and what
-it receives. The behaviour at the ports is in the interface specification
-(Graph cluster interface).
+times on the processor. This page lists what you receive, what the chip must
+provide, and the known limits of the block. The behaviour at the ports is
+given in the interface specification (Graph cluster interface).
 
 Views
 -----
 
-``make handoff`` collects the views of both levels under ``build/handoff``
-after ``make signoff`` has built them.
+``make signoff`` builds both levels from a clean checkout and signs them off,
+and ``make handoff`` then collects every view under ``build/handoff/LEVEL``.
+Nothing that is built is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Tile
-     - Cluster
-   * - GDS, merged with the kit's cells
-     - ``5_final.gds``
-     - ``5_final.gds``
-   * - LEF abstract
-     - ``5_final.lef``
-     - ``5_final.lef``
-   * - Liberty, one file per corner (SS, TT, FF)
-     - ``dae_tile_slow.lib``, ``dae_tile_typical.lib``, ``dae_tile_fast.lib``
-     - ``graph_cluster_slow.lib``, ``graph_cluster_typical.lib``, ``graph_cluster_fast.lib``
-   * - Netlist, DEF, SPEF
-     - ``5_final.v``, ``5_final.def``, ``5_final.spef``
-     - ``5_final.v``, ``5_final.def``, ``5_final.spef``
-   * - Constraints
-     - ``5_final.sdc``
-     - ``graph_cluster.sdc``
-   * - Activity of the virus and sustained runs
-     - ``virus_activity.tcl``, ``workload_activity.tcl``
-     - ``virus_activity.tcl``, ``workload_activity.tcl``
-   * - IR maps at the virus power
-     - ``VDD.png``, ``VSS.png``
-     - ``VDD.png``, ``VSS.png``
+     - Files (``LEVEL`` is ``dae_tile`` or ``graph_cluster``)
+     - Built by
+   * - Layout, merged with the kit's cell layouts
+     - ``LEVEL.gds``
+     - the flow's final stage (KLayout merge of the final DEF)
+   * - Abstract
+     - ``LEVEL.lef``
+     - the flow's final stage (tile) or views stage (cluster)
+   * - Netlist and placed DEF
+     - ``LEVEL.v``, ``LEVEL.def``
+     - the flow's final stage
+   * - Timing views at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - one session a corner, from constraints without driving cells
+   * - Parasitics at SS, TT and FF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - sign-off's extraction
+   * - Constraints of each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, and the source ``LEVEL_source.sdc``
+     - sign-off's timing of each mode, written out as applied
+   * - Activity of the virus and the sustained workload
+     - ``LEVEL_virus_activity.tcl``, ``LEVEL_workload_activity.tcl``
+     - sign-off's power runs in ``make power-ratio``
+   * - IR drop maps at the virus power
+     - ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``
+     - ``make ir-maps`` from sign-off's drop analysis
 
-Each timing view is written in a session with one corner loaded, from
-constraints without the driving cells, so that the fast view carries the fast
-clock-to-output and each view carries its level's own clock insertion
-delay.
+The timing views are written with one corner loaded in each session, so that
+the fast view carries the fast clock-to-output, and from constraints without
+driving cells, so that no arc carries a driver's delay.
 
-Clocks and resets
------------------
-
-Both clocks must run while their resets are asserted, because both edges of
-each reset pass through a synchronizer. Hold ``rst_n`` low for at least 8
-``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles. The two
-clocks are asynchronous and no data crosses between them.
-
-The top clock tree of ``clk`` reaches the eight tiles' clock pins earlier
-than the spine's flops by the tiles' own insertion delay, about 216 ps at SS.
-Keep the cluster's ``clk`` pin on a balanced branch of the chip's tree.
-
-Memory network
+Ports and pins
 --------------
 
-The network must follow these rules of the interface specification, which
-the cluster cannot enforce itself:
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - ``clk``, ``rst_n``, the four memory channels (``mem<c>_*``), over the middle half of the edge
+     - M7
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``pt_in_valid``, ``pt_in_data``
+     - M4 and M6
+   * - east
+     - ``pt_out_valid``, ``pt_out_data``
+     - M4 and M6
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[141:0]``, ``scan_out[141:0]``
+     - M7
+
+The tile's pins all lie on its south edge, which faces the spine, on M3 and
+M5. The top row of tiles is placed R0 and the bottom row MX.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (func, capture)
+     - Period (shift)
+     - Setup and hold uncertainty
+   * - ``clk``
+     - the chip's core clock tree, at the north pin
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``ring_clk``
+     - the ring's clock, at the west pin
+     - 0.800 ns
+     - 10 ns
+     - 25 ps, 8 ps
+
+The two clocks are asynchronous and no data crosses between them. Inside the
+cluster the ``clk`` tree reaches the tiles' clock pins earlier than the
+spine's registers by the tiles' own insertion delay, about 236 ps at SS (the
+tile's clock pins at about 220 to 260 ps, the spine's registers at about
+460 ps), so keep the cluster's ``clk`` pin on a balanced branch of the
+chip's tree.
+
+Resets
+------
+
+Both clocks must run while their resets are asserted, because both edges of
+each reset pass through a two-flop synchronizer on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the spine, the tiles, the credit counters, the registers and the phase state
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the valid stages of the pass-through pipeline
+
+In test mode each reset port drives its domain directly through the
+synchronizer's bypass.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside the cluster
+     - Left inside
+   * - memory channels, in and out
+     - 400 ps of 1,000 ps
+     - 570 ps after 30 ps of uncertainty
+   * - pass-through, in and out
+     - 440 ps of 800 ps
+     - 335 ps after 25 ps of uncertainty
+
+Every port is registered inside the cluster. The memory network must follow
+these rules of the interface specification, which the cluster cannot enforce
+itself:
 
 - Its end of each link leaves reset within 4 cycles of the rising edge of
   ``rst_n``, and waits 16 cycles after its own release before returning
   initial credits, one a cycle.
-- Before it returns the first request credit after a core reset, it drains
-  or discards every earlier transaction of the cluster, the completion
-  ``WRITE`` and its acknowledgment included.
+- Before it returns the first request credit after a core reset, it drains or
+  discards every earlier transaction of the cluster, the completion ``WRITE``
+  and its acknowledgment included.
 - The controller gives ``DONE_ADDR`` a new address, or clears the old word,
   after each core reset and before the first ``START``.
 - ``CONFIG`` packets arrive on channel 0 only.
 
-Pass-through bus
-----------------
-
 The ring must hold ``pt_in_valid`` low for 4 ``ring_clk`` cycles after
-``ring_rst_n`` rises. Its flits appear on ``pt_out_*`` exactly two ``ring_clk``
-cycles later. Each end of the bus has 440 ps of the 800 ps period outside the
-cluster.
+``ring_rst_n`` rises. Its flits appear on ``pt_out_*`` exactly two
+``ring_clk`` cycles later.
 
-Power
------
-
-Supply enters from the package bumps at 50 um pitch, VDD and VSS alternating
-as a checkerboard, onto the M8 and M9 mesh. The bump positions that sign-off
-uses are generated from the floorplan into the cluster's sign-off
-configuration. The IR limits are shared between the levels as the plan
-derives: 0.8% inside the tile and 1.6% in the cluster grid at the virus power.
-
-Scan
-----
+Scan and test
+-------------
 
 The cluster has 142 chains on ``scan_in`` and ``scan_out``, each of one clock
 domain and at most 400 flops. Chain ``16t + k`` is chain ``k`` of tile ``t``,
@@ -100,4 +168,94 @@ chains 128 to 139 are the spine's ``clk`` chains and 140 and 141 its
 ``ring_clk`` chains. Each flop takes the inverted output of the one before
 it, so every stage inverts. The flow writes each level's chain order to
 ``scan_chains.txt`` beside its layout, and ``make scan-check`` shifts a
-pattern through every chain of a level's netlist.
+pattern through every chain of a level's netlist. Shift with ``test_mode``
+and ``scan_en`` at 1 and both clocks at 10 ns, and capture with ``test_mode``
+at 1, ``scan_en`` at 0 and both clocks at their functional periods.
+
+Supply, bumps and IR drop
+-------------------------
+
+Supply enters from the package bumps at 50 um pitch over the whole cluster,
+VDD and VSS alternating as a checkerboard, onto an M8 and M9 mesh that
+carries power only. The bump positions that sign-off uses are generated from
+the floorplan into the cluster's sign-off configuration (``make bumps``).
+
+The specification allows 3% of static drop per rail at 1.25 times the virus
+power, from the bumps, summed over the two levels. It is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.25 times the virus
+     - Sign-off limit at the virus power
+     - Measured at the virus power
+     - Measured, times 1.25
+   * - ``dae_tile``
+     - 1.0%
+     - 0.8%
+     - 0.128%
+     - 0.160%
+   * - ``graph_cluster``, down to the tile pins
+     - 2.0%
+     - 1.6%
+     - 0.673%
+     - 0.841%
+   * - sum
+     - 3.0%
+     -
+     -
+     - 1.00%
+
+The worst drops of the cluster lie at the pass-through stages by the west
+and east edges, and those of the tile near its pin edge under the response
+ports (the power-integrity record in ``runs/``). The analysis is static, and
+the cluster's counts every tile at tile 0's virus power.
+
+Power
+-----
+
+Sign-off's power at SS, 0.63 V and 100 C, on the final netlists and
+parasitics, with each run's own activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sustained workload
+     - Virus
+     - Ratio (at least 1.3)
+   * - ``dae_tile`` (tile 0)
+     - 2.662 mW
+     - 5.187 mW
+     - 1.949
+   * - ``graph_cluster``, tiles included
+     - 27.20 mW
+     - 58.49 mW
+     - 2.150
+
+The workload is the PageRank run at 4,000 edge updates per 1,000 cycles. The
+virus keeps tile 0 at its own limit, all four response channels busy with
+random values and the pass-through bus inverting every bit at every flit. At
+the cluster every tile counts with tile 0's power in the same run, so the
+virus figure is an upper bound. Glitch power is left out, because the
+activity comes from simulation without cell delays.
+
+Known limits
+------------
+
+- A tile streaming alone sends 6 gathers in every 7 cycles, because its
+  request credit loop is one cycle longer than its FIFO in the spine is deep.
+  The cluster's rate of four gathers a cycle needs half a gather a cycle per
+  tile and is met.
+- The cluster places 8 x 22,203 + 21,509 = 199,133 cells, fewer than the
+  236,000 of the plan, because the specified function needs no more logic
+  at the largest gather queue (the plan, Size).
+- The spine's response flit registers load only with their valid, which no
+  port of the cluster shows, so that rule is specified but not tested at the
+  ports. Two branches of the access unit are not reached by the bench.
+- Hold at FF has +6.8 ps left in the tile and +8.7 ps in the cluster, after
+  8 ps of uncertainty. Flat timing across both levels is checked by the
+  project's own script.
+- The drop analysis is static. There is no dynamic drop or electromigration
+  check, since the kit's technology LEF has no current limits.

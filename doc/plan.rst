@@ -29,12 +29,12 @@ Levels
      - access unit, response router, two execute lanes, gather queues, update buffer, tile registers
      - hardened partition, eight instances
      - M1 to M6
-     - 27,400 (22,262 placed)
+     - 27,400 (22,203 placed)
    * - ``graph_cluster``
      - ``cluster_spine`` (crossbar, work dispenser, configuration decoder, pass-through pipeline, reset synchronizers), flat; eight ``dae_tile``
      - top
      - M1 to M7, M8 and M9 for power only
-     - 17,000 own, 236,200 in all (201,635 placed, see Size)
+     - 17,000 own, 236,200 in all (199,133 placed, see Size)
 
 There are no macros. Every queue and buffer is built from flip-flops. The
 sizing parameter is ``GATHER_DEPTH``, the gather-queue entries per lane,
@@ -311,26 +311,26 @@ placed cells of both final layouts, fill, decap and taps aside:
      - 5,186
      - 46,266
    * - clock gates
-     - 110
+     - 119
      - 54
-     - 934
+     - 1,006
    * - logic
-     - 12,246
-     - 4,787
-     - 102,755
+     - 12,265
+     - 4,817
+     - 102,937
    * - buffers and inverters
-     - 4,768
-     - 13,504
-     - 51,648
+     - 4,681
+     - 11,444
+     - 48,892
    * - placed
-     - 22,262
-     - 23,539
-     - 201,635
+     - 22,203
+     - 21,509
+     - 199,133
 
-The whole cluster is 8 x 22,262 + 23,539 = 201,635 cells, 85% of the plan.
+The whole cluster is 8 x 22,203 + 21,509 = 199,133 cells, 84% of the plan.
 The tile is smaller than its estimate because the function that the
 interface specification defines needs no more logic, and ``GATHER_DEPTH``,
 the one parameter meant to move the size, is already at its maximum of 16.
-The top holds more than the spine's estimate, because 13,504 of its cells are
+The top holds more than the spine's estimate, because 11,444 of its cells are
 buffers and inverters on the long wires between the tiles, the spine and the
 ports. No logic is added to reach the planned figure.
