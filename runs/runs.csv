@@ -13,3 +13,13 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 012,trial on a74728a,graph_cluster,ECO on extracted wires,-55.3,-446.3,13.5,,0 router,,25320,006_cluster_slew.rst
 013,e696a95,graph_cluster,sign-off,49.1,0.0,7.8,0,0,,23539,006_cluster_slew.rst (SIGNOFF OPEN; runs/signoff_graph_cluster.txt)
 014,e696a95,both,power ratio,,,,,,,,008_power_ratio.rst
+015,d12988d,dae_tile,power ratio with the old virus after clock gating,,,,,,,workload 2.661 mW and virus 2.792 mW (1.049),013_tile_gating.rst
+016,d12988d,dae_tile,final (flow),31.0,0.0,12.7,0,0 router,,22201,013_tile_gating.rst
+017,d12988d,graph_cluster,route on the gated tile (failed: 16 router violations at tile pins),,,,0,16 router,,,013_tile_gating.rst
+018,baa078c,dae_tile,final (flow) with the pin edge kept clear of M6,29.3,0.0,13.4,0,0 router,,22200,013_tile_gating.rst
+019,baa078c,graph_cluster,final (flow) on that tile,32.4,0.0,35.2,0,0 router,,26200,013_tile_gating.rst
+020,c98b544,graph_cluster,electrical and timing after the scan restitch (old tile),59.7,0.0,8.0,,0,,21874,012_scan_slew.rst
+021,a62a827,graph_cluster,mutants,,,,,,,30 of 30 and 19 of 20 caught,009_mutant_tests.rst
+022,c0beb40,both,power ratio on the new virus,,,,,,,tile 5.187 / 2.662 mW (1.949); cluster 58.49 / 27.20 mW (2.150),010_power_virus.rst
+023,2f5c93c,dae_tile,sign-off with --record,34.6,0.0,6.8,0,0,3902,22203,014_power_integrity.rst (SIGNOFF PASS)
+024,6460171,graph_cluster,sign-off with --record,59.3,0.0,8.7,0,0,3832,21509,014_power_integrity.rst (SIGNOFF PASS)
