@@ -267,9 +267,11 @@ Power virus
 
 The virus drives all four response channels with random values every cycle,
 keeps every gather queue full and both lanes of a tile on one hot vertex, and
-toggles the pass-through bus every ``ring_clk`` cycle. Within it, tile 0, whose
-power the tile level takes, runs at its own limit of one response a cycle
-with bursts of four. The virus must draw at least 1.3 times the sustained
+inverts every bit of the pass-through bus at every ``ring_clk`` cycle. Within
+it, tile 0, whose power the tile level takes, streams alone at its own limit,
+which its request credit loop sets at 6 gathers in 7 cycles (review case N7),
+and filler flits addressed to it fill the other slots, so that its four
+response ports take a flit in every cycle. The virus must draw at least 1.3 times the sustained
 workload's power on the same netlist, at each level.
 
 RTL freeze

@@ -12,47 +12,63 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: not signed off.** The tile `dae_tile` gives SIGNOFF PASS. The cluster gives SIGNOFF OPEN: 27 checks pass, and the two that do not (two pins 5 ps over the slew limit, and 25 of 30 mutants caught against 26) stand in `signoff/pending`. The virus draws 1.20 times the sustained power at the tile and 1.15 times at the cluster, against at least 1.3. The RTL is frozen at this state (see Open items).
+**Status: release 1.0, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit 1839c00 gives SIGNOFF PASS at `dae_tile` and
+at `graph_cluster`, with the release bars, and every one of the project's own
+checks passes. `signoff/pending` holds no row. The commits after 1839c00
+change only documents, records and the generated pictures.
 
 ## Targets and measured results
 
-The figures come from the sign-off runs of commit e696a95 (the tile's RTL and layout are the same as at a74728a, where its sign-off ran), recorded in
-`runs/` (run numbers in the last column).
+Every figure comes from that release run (runs 025 and 026 in `runs/runs.csv`)
+unless the last column names another run. The records in `runs/` give the
+reports behind them.
 
 | Target | Specification | Tile | Cluster | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +25.3 ps | +49.1 ps | 010, 013 |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +49.1 ps above) | 013 |
-| Hold at FF | 8 ps uncertainty | +7.3 ps | +7.8 ps | 010, 013 |
-| Flat timing across both levels (own script) | no negative slack | | setup +16.7 ps, hold +7.4 ps at FF | own checks |
-| Cells after synthesis | tile about 27,400 (ceiling 54,800), spine about 17,000 (ceiling 34,000) | 19,728 at `GATHER_DEPTH` 16 | 11,816 | 001, 013 |
-| Utilization and outline | tile square at 58% | 58.1% at placement, 81.00 um square | 353.16 x 212.22 um, channels 9.72 um (at most 10) | 002, 004 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | 010, 013 |
-| SLVT share of cells (own script) | under 32% | 2.5% | 3.8% | own checks |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 (whole run 3,376) | 013 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.154% | 0.445% | 010, 013 |
-| Virus over sustained power (own script) | at least 1.3 | **1.198 (missed)** | **1.148 (missed)** | 014 |
-| Scan chains, at most 400 flops (own script) | shift through every chain | 16 chains of 320 or 321 | 142 chains pass | own checks |
-| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | 010, 013 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | **25 of 30 (missed)**, 19 of 20 | 010, 013 |
-| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.0% | 010, 013 |
-| Sign-off | SIGNOFF PASS at every level | **PASS** | **OPEN** | 010, 013 |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +34.6 ps | +59.3 ps | release |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +59.3 ps above) | release |
+| Hold at FF | 8 ps uncertainty | +6.8 ps | +8.7 ps | release |
+| Flat timing across both levels (own script) | no negative slack | | setup +29.3 ps, hold +6.4 ps at FF | release, own checks |
+| Placed cells | about 236,000 in all | 22,203 (19,858 after synthesis) | 21,509 (11,826); 8 x 22,203 + 21,509 = 199,133 in all | release, own checks |
+| Outline and utilization | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 58.2% | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | release |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | release |
+| SLVT share of cells (own script) | under 32% | 3.9% | 3.7% | release, own checks |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 (whole run 3,376) | release |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.128% | 0.673% | release |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.160% | 0.841%, sum 1.00% | 014 |
+| Virus over sustained power (own script) | at least 1.3 | 1.949 (5.187 over 2.662 mW) | 2.150 (58.49 over 27.20 mW) | release, own checks |
+| Scan chains of at most 400 flops (own script) | shift through every chain | 16 chains pass | 142 chains pass | release, own checks |
+| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | release |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | release |
+| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.3% | release |
+| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | release |
 
-## Open items
+## Release 1.0
 
-The design is not signed off. These items are open, each with its figure in
-`signoff/pending`:
+Release 1.0 is tagged `v1.0`. Its figures come from the release run on
+commit 1839c00.
 
-- Cluster electrical: two pins on one long scan net of the spine have 0.3254 ns of slew against 0.32 ns at SS. A slew repair with margin after routing and an ECO on the extracted wires both cleared it, but one added 11,000 buffers and the other lost 55 ps of setup, so neither was kept (runs/006). A targeted buffer by ECO script is the next step.
-- Cluster mutants: 25 of 30 are caught. The survivors are order-free reductions within a lane, power-saving enables, a gather entry's weight-tag window, and the test-mode reset bypass, which a test-mode reset pulse would catch (runs/007).
-- Virus power ratio: 1.198 at the tile and 1.148 at the cluster, against at least 1.3. The virus must drive the gated queue and update-buffer registers every cycle, and tile 0 must run at its own limit (runs/008).
+- Signed off: both levels, with every check of sign-off and the release bars,
+  and the project's own checks (floorplan and scan targets, SLVT share, scan
+  shift, four-state outputs, flat timing, placed cells, virus ratio and unit
+  power, IR maps and hot spots).
+- Open: nothing stands in `signoff/pending`. The known limits of the design
+  are listed in the integration notes: a tile streaming alone reaches 6
+  gathers in 7 cycles (review case N7), the cluster places 199,133 cells
+  against about 236,000 planned (the plan, Size), one power-saving enable of
+  the spine is specified but shows at no port, and the drop analysis is
+  static.
+- Not judged in the release run: the lock check, which had no locked copy to
+  compare with in the clean checkout and gave N/A (`signoff lock` passes in
+  the working tree). The Murphi models (`make model`) run outside CI and
+  sign-off, and were not run again for this release.
 
-The RTL is frozen from this state. The outlines follow from it as the plan
-derives them: the tile is 81.00 um square, and the cluster is 353.16 by 212.22 um.
-
-Not run: a whole `make signoff` from a clean checkout. Both levels' sign-offs
-and the own checks were run stage by stage from the committed scripts. The
-`--release` bars were not run either.
+The hand-off views are built by `make handoff` after `make signoff` (the
+integration notes list them). Since the RTL freeze the tile's idle registers
+were gated (runs/013), which changed the RTL with the unit power table as its
+reason, and the spine's scan chains are stitched after the timed placement
+(runs/012).
 
 ## Use
 
@@ -70,10 +86,10 @@ outlive the checkout. The test command, which CI runs, is:
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
 | `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views |
-| `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks` |
-| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, scan shift through every chain, SLVT share, four-state outputs after reset, flat timing, virus power ratio, IR maps |
-| `make handoff` | collects GDS, LEF, Liberty, netlists, SPEF, SDC, activity files and IR maps of both levels |
-| `make ci` | lock, design and bench checks with mutants; the tile flow to global placement with its equivalence proof; early constraint checks of both levels |
+| `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio and the power of each unit, IR maps and hot spots |
+| `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
+| `make ci` | lock, design and bench checks with mutants and coverage; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
 Each flow stage saves its database and runs again only when the content of
 its inputs or settings changes.
