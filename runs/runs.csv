@@ -23,3 +23,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 022,c0beb40,both,power ratio on the new virus,,,,,,,tile 5.187 / 2.662 mW (1.949); cluster 58.49 / 27.20 mW (2.150),010_power_virus.rst
 023,2f5c93c,dae_tile,sign-off with --record,34.6,0.0,6.8,0,0,3902,22203,014_power_integrity.rst (SIGNOFF PASS)
 024,6460171,graph_cluster,sign-off with --record,59.3,0.0,8.7,0,0,3832,21509,014_power_integrity.rst (SIGNOFF PASS)
+025,1839c00,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,014_power_integrity.rst (SIGNOFF PASS with the release bars; runs/signoff_dae_tile.txt)
+026,1839c00,graph_cluster,release sign-off (same run),59.3,0.0,8.7,0,0,3832,21509,014_power_integrity.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
