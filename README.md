@@ -58,7 +58,8 @@ commit 1839c00.
   gathers in 7 cycles (review case N7), the cluster places 199,133 cells
   against about 236,000 planned (the plan, Size), one power-saving enable of
   the spine is specified but shows at no port, and the drop analysis is
-  static.
+  static. The mutants that no test catches yet are listed in
+  `runs/015_release.rst`.
 - Not judged in the release run: the lock check, which had no locked copy to
   compare with in the clean checkout and gave N/A (`signoff lock` passes in
   the working tree). The Murphi models (`make model`) run outside CI and
