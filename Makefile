@@ -8,6 +8,7 @@ SHELL := /bin/bash
 -include flow/graph_cluster/cluster.mk
 -include tb/tb.mk
 -include formal/model.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 
 help:
