@@ -30,22 +30,22 @@
   "bench": {
     "top": "graph_cluster_tb",
     "files": [
-      "rtl/common/reset_sync.sv",
-      "rtl/spine/spine_req_fifo.sv",
-      "rtl/spine/spine_allocator.sv",
-      "rtl/spine/spine_response.sv",
-      "rtl/spine/spine_config.sv",
-      "rtl/spine/spine_dispenser.sv",
-      "rtl/spine/spine_completion.sv",
-      "rtl/spine/spine_pt_stage.sv",
-      "rtl/spine/cluster_spine.sv",
-      "rtl/graph_cluster.sv",
-      "model/graph_model_pkg.sv",
-      "tb/bench_pkg.sv",
-      "tb/graph_setup_pkg.sv",
-      "tb/memory_network.sv",
-      "tb/ring_agent.sv",
-      "tb/graph_cluster_tb.sv"
+      "build/eco/src/rtl/common/reset_sync.sv",
+      "build/eco/src/rtl/spine/spine_req_fifo.sv",
+      "build/eco/src/rtl/spine/spine_allocator.sv",
+      "build/eco/src/rtl/spine/spine_response.sv",
+      "build/eco/src/rtl/spine/spine_config.sv",
+      "build/eco/src/rtl/spine/spine_dispenser.sv",
+      "build/eco/src/rtl/spine/spine_completion.sv",
+      "build/eco/src/rtl/spine/spine_pt_stage.sv",
+      "build/eco/src/rtl/spine/cluster_spine.sv",
+      "build/eco/src/rtl/graph_cluster.sv",
+      "build/eco/src/model/graph_model_pkg.sv",
+      "build/eco/src/tb/bench_pkg.sv",
+      "build/eco/src/tb/graph_setup_pkg.sv",
+      "build/eco/src/tb/memory_network.sv",
+      "build/eco/src/tb/ring_agent.sv",
+      "build/eco/src/tb/graph_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],
