@@ -26,16 +26,33 @@ bumps: cluster-power-sources
 
 # Every level from RTL to GDS, each level's sign-off, then the project's own
 # checks of what sign-off does not measure. The tile goes first, because the
-# top's sign-off needs the tile's passing run on the same GDS.
+# top's sign-off needs the tile's passing run on the same GDS. The cluster
+# is release 1.0's layout, rebuilt from the frozen sources, and then the ECO
+# of release 1.1 on it. The own checks run even after a level fails, and the
+# target fails unless both levels give SIGNOFF PASS.
 # SIGNOFF_FLAGS=--release applies the release bars as well.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
+SIGNOFF_LEVELS = dae_tile graph_cluster_eco
 signoff:
 	$(MAKE) final BLOCK=dae_tile NUM_THREADS=$(SIGNOFF_THREADS)
 	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) cluster-final cluster-views NUM_THREADS=$(SIGNOFF_THREADS)
-	-signoff run signoff/graph_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) cluster-final eco NUM_THREADS=$(SIGNOFF_THREADS)
+	-signoff run signoff/graph_cluster_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) signoff-verdicts
+
+# the verdict of each level's last whole run
+SIGNOFF_REPORT_ROOT ?= build/signoff
+signoff-verdicts:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    $(SIGNOFF_REPORT_ROOT)/$$level/report.json 2>/dev/null || echo "no report"); \
+	  echo "signoff: $$level: $$verdict"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED: not signed off:$$failed"; exit 1; fi
 
 # checks of the targets that sign-off does not measure
 own-checks:
@@ -44,4 +61,4 @@ own-checks:
 # hand-off views of both levels
 handoff:
 	bash scripts/handoff.sh
-.PHONY: signoff own-checks handoff
+.PHONY: signoff signoff-verdicts own-checks handoff

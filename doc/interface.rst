@@ -625,6 +625,14 @@ The sustained workload measures the figure ``edge_updates_per_kcycle``: the
 window in which every tile streams a long neighbor list. The specification
 asks for at least 4,000, with a 24-cycle round trip at the tile ports.
 
+A tile that streams a long neighbor list alone, with every channel free and
+a kernel that reads no edge weights, sends a ``GATHER`` in every cycle and
+takes a ``GATHER`` response in every cycle once the first responses return. Its 32 gather-queue entries cover a 24-cycle round trip at
+that rate. The figure ``lone_tile_gathers_per_kcycle`` counts the ``GATHER``
+requests that the tile sends and the responses that it takes per 1,000
+cycles over its streaming window, and must be 1,000 for both. The request
+credit loop that allows this rate is given under Tile ports.
+
 Tile ports
 ----------
 
@@ -679,7 +687,19 @@ The tile's request credit counter is zero after reset. The spine returns
 ``SPINE_FIFO_DEPTH`` (6) initial credits one a cycle, starting 2 cycles after
 its own release. The tile leaves reset two cycles after the spine, through the
 spine's reset register for that tile and its own, and the credit passes two
-registers on its way, so the tile counts every one.
+registers on its way, so the tile counts every one. A tile therefore holds at
+most 6 credits, one for each place of its FIFO in the spine.
+
+A request that finds a free channel leaves its FIFO at once, and the spine
+returns its credit on ``req_credit`` 3 cycles after the cycle in which
+``req_valid`` is high: the FIFO takes the request and counts it as waiting at
+the first edge, the allocator grants it at the second, and the credit
+register loads at the third. The tile can send a new request 3 cycles after
+the cycle in which the credit is high (its credit register, its credit
+counter, and its request register). The loop is therefore 6 cycles, as long
+as the FIFO is deep, so a tile that streams alone sends a request in every
+cycle. When channels are busy, a request waits in the FIFO and its credit
+returns later.
 
 Each ``rsp<c>_flit`` comes from a register in the spine, shared by all tiles.
 It loads the flit of channel ``c`` at each edge at which ``mem<c>_rsp_valid``

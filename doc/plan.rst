@@ -98,10 +98,34 @@ An allocator takes up to four FIFO heads a cycle, one to each channel with a
 credit, with rotating priority over the tiles, inserts the tile index and
 writes the channel's output register. Arbitration and the 8:1 flit multiplexer
 take two pipeline stages, because a single stage measured about 920 ps at RVT
-SS against about 890 ps available. The FIFO depth covers the credit loop of
-the tile's output register, the spine's input register, the FIFO, the
-allocator's two stages and the credit's return through two registers, so a
-tile can issue at its own limit.
+SS against about 890 ps available.
+
+The FIFO depth covers the request credit loop, so a tile can issue at its own
+limit of one request a cycle. The loop holds six registers, each one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 1
+     - the tile's request register (``req_valid``)
+   * - 2
+     - the FIFO entry and the allocator's waiting count, loaded at the same edge
+   * - 3
+     - the allocator's grant register, whose output pops the FIFO
+   * - 4
+     - the spine's credit register (``req_credit``)
+   * - 5
+     - the tile's credit input register
+   * - 6
+     - the tile's credit counter, which lets the arbiter grant the next request
+
+Six cycles against ``SPINE_FIFO_DEPTH`` = 6 places gives one request a cycle.
+Release 1.0 counted a request as waiting one cycle after the FIFO took it,
+from the FIFO's captured flag, which made the loop 7 cycles and limited a
+lone tile to 6 requests in 7 cycles (review case N7). Release 1.1 takes the
+count from the tile's registered ``req_valid`` instead (see RTL freeze).
 
 The response side registers each channel once. Configuration packets and
 responses with spine tags stay in the spine. Every other response is driven on
@@ -268,9 +292,8 @@ Power virus
 The virus drives all four response channels with random values every cycle,
 keeps every gather queue full and both lanes of a tile on one hot vertex, and
 inverts every bit of the pass-through bus at every ``ring_clk`` cycle. Within
-it, tile 0, whose power the tile level takes, streams alone at its own limit,
-which its request credit loop sets at 6 gathers in 7 cycles (review case N7),
-and filler flits addressed to it fill the other slots, so that its four
+it, tile 0, whose power the tile level takes, streams alone at its own limit
+of one gather a cycle, and filler flits addressed to it fill the other slots, so that its four
 response ports take a flit in every cycle. The virus must draw at least 1.3 times the sustained
 workload's power on the same netlist, at each level.
 
@@ -280,6 +303,42 @@ RTL freeze
 The RTL is frozen from the commit that declares it in the README. Later
 changes to it go through an ECO: a patch in ``eco/`` applied to a copy, a
 script on the frozen database and a sign-off configuration of its own.
+
+Release 1.1 request-loop ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 7-cycle loop of release 1.0 could be matched to its 6 FIFO places in two
+ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cost
+     - Timing
+   * - FIFO 7 deep
+     - 8 entries of 74 bits: 616 flops and 910 cells more in synthesis of the
+       spine (11,834 to 12,744), and a seventh place in every head multiplexer.
+       It is a new placement of the spine, not an ECO.
+     - a wider waiting count on the grant path (about 1 ps less slack in
+       synthesis)
+   * - loop of 6 cycles
+     - no flop; each waiting count reads the tile's ``req_valid`` in place of the
+       FIFO's captured flag. On the routed layout this is 8 inverters and 8
+       cloned cells added, 59 cells reconnected in place and 40 nets routed
+       again, with no cell moved or removed.
+     - the count's input arrives from a tile output register instead of a
+       spine register, and the grant path is unchanged
+       (+58.8 ps at the flow's final report, as before)
+
+The shorter loop is the fix: it removes the cycle at its cause and leaves the
+FIFO, the tile and the floorplan as they are. The ECO touches only the spine.
+The tile's netlist, layout and views are those of release 1.0, since its
+credit counter (3 bits) already holds every credit. ``eco/`` holds the RTL
+patch and the testbench patch, ``flow/graph_cluster/run_eco.tcl`` edits
+release 1.0's routed layout, and the configuration of the cluster after the
+ECO adds a frozen table (placement, clock tree, pins and outline kept) and
+the lone-tile rate as a goal.
 
 The outlines follow from the frozen RTL and the specification's 58%
 utilization. The tile holds 3,578.7 um2 of cells after the scan swap and
