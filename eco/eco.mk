@@ -21,6 +21,10 @@ eco_make = $(cluster_make) BUILD_DIR=$(ECO_BUILD) ECO_START_DIR=build/graph_clus
 eco-synth: eco-src
 	@$(eco_make) synth
 
+# the synthesized netlist for the early sign-off check in CI
+eco-early-netlist: eco-src
+	@$(eco_make) early-netlist
+
 eco-route: eco-src cluster-route
 	@$(eco_make) route
 
@@ -31,7 +35,7 @@ eco-views: eco-final
 	@$(eco_make) views
 
 eco: eco-synth eco-final eco-views
-.PHONY: eco-synth eco-route eco-final eco-views eco
+.PHONY: eco-synth eco-early-netlist eco-route eco-final eco-views eco
 
 # The ECO leaves the tile as it was. Compare its views with a build of the
 # tile from release 1.0's commit, given as TILE_REFERENCE.
