@@ -628,9 +628,12 @@ asks for at least 4,000, with a 24-cycle round trip at the tile ports.
 A tile that streams a long neighbor list alone, with every channel free and
 a kernel that reads no edge weights, sends a ``GATHER`` in every cycle and
 takes a ``GATHER`` response in every cycle once the first responses return. Its 32 gather-queue entries cover a 24-cycle round trip at
-that rate. The figure ``lone_tile_gathers_per_kcycle`` counts the ``GATHER``
-requests that the tile sends and the responses that it takes per 1,000
-cycles over its streaming window, and must be 1,000 for both. The request
+that rate. The figure ``lone_tile_gathers_per_kcycle`` is measured with one
+active vertex in the whole cluster, whose list holds at least 400 entries,
+under the add kernel with a constant addend, at a 24-cycle round trip. It
+counts the tile's ``GATHER`` requests per 1,000 cycles from its first
+``GATHER`` request to its last, and its ``GATHER`` responses per 1,000 cycles
+from its first response to its last, and both must be 1,000. The request
 credit loop that allows this rate is given under Tile ports.
 
 Tile ports
@@ -690,16 +693,16 @@ spine's reset register for that tile and its own, and the credit passes two
 registers on its way, so the tile counts every one. A tile therefore holds at
 most 6 credits, one for each place of its FIFO in the spine.
 
-A request that finds a free channel leaves its FIFO at once, and the spine
-returns its credit on ``req_credit`` 3 cycles after the cycle in which
+When no other request of any tile waits in the spine and a channel holds a
+credit, ``req_credit`` is high exactly 3 cycles after the cycle in which
 ``req_valid`` is high: the FIFO takes the request and counts it as waiting at
 the first edge, the allocator grants it at the second, and the credit
 register loads at the third. The tile can send a new request 3 cycles after
 the cycle in which the credit is high (its credit register, its credit
-counter, and its request register). The loop is therefore 6 cycles, as long
-as the FIFO is deep, so a tile that streams alone sends a request in every
-cycle. When channels are busy, a request waits in the FIFO and its credit
-returns later.
+counter, and its request register). The loop is therefore 6 cycles, the same
+as the number of credits, so a tile that streams alone sends a request in
+every cycle. When requests of several tiles wait or the channels lack
+credits, a request waits in the FIFO and its credit returns later.
 
 Each ``rsp<c>_flit`` comes from a register in the spine, shared by all tiles.
 It loads the flit of channel ``c`` at each edge at which ``mem<c>_rsp_valid``

@@ -80,7 +80,8 @@ register, queue write, select). The cluster rate of four gathers a cycle over
 eight tiles needs half a gather a cycle per tile, so a tile needs
 ``(24 + 3) x 0.5 = 13.5`` entries at the planned 24-cycle round trip. The rule
 for ``GATHER_DEPTH`` is therefore ``2 x GATHER_DEPTH >= 1.25 x 13.5``, which
-every depth from 8 to 16 meets.
+every depth from 9 to 16 meets. Depth 8 falls one entry short (16 against
+16.9).
 
 ``GATHER_DEPTH`` is 16. The first synthesis of the tile (SS, RVT and LVT,
 1,000 ps) gave 15,208 cells at depth 8, 18,042 at 12 and 20,408 at 16, all
@@ -317,11 +318,13 @@ ways:
      - Cost
      - Timing
    * - FIFO 7 deep
-     - 8 entries of 74 bits: 616 flops and 910 cells more in synthesis of the
-       spine (11,834 to 12,744), and a seventh place in every head multiplexer.
-       It is a new placement of the spine, not an ECO.
-     - a wider waiting count on the grant path (about 1 ps less slack in
-       synthesis)
+     - a 74-bit entry in each of the 8 FIFOs (592 flops), and a fourth bit in
+       each FIFO's occupancy and credit counts and in each waiting count (24
+       flops): 616 flops and 910 cells more in synthesis of the spine (11,834
+       to 12,744), and a seventh input to every head multiplexer. It is a new
+       placement of the spine, not an ECO.
+     - a 4-bit waiting count on the grant path (synthesis estimate met with
+       0 ps to spare, against 1 ps)
    * - loop of 6 cycles
      - no flop; each waiting count reads the tile's ``req_valid`` in place of the
        FIFO's captured flag. On the routed layout this is 8 inverters and 8
@@ -381,17 +384,23 @@ placed cells of both final layouts, fill, decap and taps aside:
      - 102,937
    * - buffers and inverters
      - 4,681
-     - 11,444
-     - 48,892
+     - 11,460
+     - 48,908
+   * - tie cells
+     - 3
+     - 8
+     - 32
    * - placed
      - 22,203
-     - 21,509
-     - 199,133
+     - 21,525
+     - 199,149
 
-The whole cluster is 8 x 22,203 + 21,509 = 199,133 cells, 84% of the plan.
+The top's column is the layout after the release 1.1 ECO, which added 8
+inverters and 8 cloned cells to release 1.0's 21,509.
+The whole cluster is 8 x 22,203 + 21,525 = 199,149 cells, 84% of the plan.
 The tile is smaller than its estimate because the function that the
 interface specification defines needs no more logic, and ``GATHER_DEPTH``,
 the one parameter meant to move the size, is already at its maximum of 16.
-The top holds more than the spine's estimate, because 11,444 of its cells are
+The top holds more than the spine's estimate, because 11,460 of its cells are
 buffers and inverters on the long wires between the tiles, the spine and the
 ports. No logic is added to reach the planned figure.
