@@ -3,7 +3,9 @@ Design review
 
 The plan was read against the requirements in three passes: ordinary
 operation, limits and errors and mode changes, and the budgets. A second
-reading added the cases N1 to N6, and the power virus showed N7. Each row gives the failing case that was
+reading added the cases N1 to N6, and the power virus showed N7. The ECO of
+release 1.1, which fixes N7, was read in the same way against the plan and
+the specification alone, which gave E1 to E7. Each row gives the failing case that was
 worked through the plan, its severity, the fix now in the plan or the
 interface specification, and the testbench run or flow run that covers it.
 Runs are the testbench runs named by their ``+test`` plusarg.
@@ -122,3 +124,38 @@ Runs are the testbench runs named by their ``+test`` plusarg.
      - minor
      - Fixed in release 1.1 by an ECO of the spine. The allocator counts a request as waiting from the edge that writes it into the FIFO (the tile's registered ``req_valid``), not one cycle later from the FIFO's captured flag, so the loop is 6 cycles against 6 places. A FIFO 7 deep would have cost 616 flops. The tile is unchanged.
      - ``stall`` (``lone_tile_gathers_per_kcycle`` must be 1,000, and measures 858 on release 1.0), ``virus`` (tile 0 at one gather a cycle)
+   * - E1
+     - The lone-tile rate could not be checked as written: in one shared window a tile's responses trail its requests by the round trip, and offset reads, old-value reads and write-backs share the request port, so a correct design would measure below 1,000.
+     - serious
+     - The specification now fixes the measurement: one active vertex with at least 400 neighbors, the add kernel with a constant addend, a 24-cycle round trip, requests counted from the first ``GATHER`` to the last and responses from the first response to the last.
+     - ``stall`` (``lone_tile_gathers_per_kcycle``)
+   * - E2
+     - The ECO gave no timing figure for its changed path, from each tile's request register across the channel to the allocator's waiting count near the middle of the spine.
+     - minor
+     - Measured on the ECO's final layout: worst setup slack +220.0 ps at SS (tile 0) and worst hold slack +85.1 ps at FF (tile 6), against +58.5 ps and +8.7 ps for the whole cluster.
+     - sign-off ``slack`` at every corner, the run record of the ECO
+   * - E3
+     - The specification did not say when the 3-cycle credit return holds.
+     - minor
+     - It now holds when no other request waits in the spine and a channel has a credit; otherwise the credit returns later.
+     - ``stall``, ``directed``
+   * - E4
+     - At one gather a cycle, tile 0's queues are full only at one round trip, and the virus, sustained and drop figures were not named for a rerun on the ECO's netlist.
+     - minor
+     - The virus round trip is derived for full queues at the new rate, and release 1.1's release run measures power, the ratio and the drop at both levels on the ECO's netlist.
+     - ``virus``, release 1.1's sign-off and own checks
+   * - E5
+     - The rejected deeper FIFO was costed at 616 flops, while its entries hold 8 x 74 = 592 bits.
+     - minor
+     - The plan now counts the entries (592 flops) and the wider counts (24 flops) apart.
+     - none needed (a document)
+   * - E6
+     - The plan's size table did not add up (tie cells left out) and did not say whether the ECO's cells were counted.
+     - minor
+     - A tie-cell row is added, and the top's column is the layout after the ECO.
+     - ``make cluster-cells``
+   * - E7
+     - Older than the ECO: a gather depth of 8 gives 16 entries, below the 16.9 that the in-flight rule asks, though the plan said every depth from 8 met it.
+     - minor
+     - The plan says that depths from 9 meet the rule. The design uses 16.
+     - none needed (a document)
