@@ -35,7 +35,15 @@ eco-views: eco-final
 	@$(eco_make) views
 
 eco: eco-synth eco-final eco-views
-.PHONY: eco-synth eco-early-netlist eco-route eco-final eco-views eco
+
+# the top's floorplan check and flat timing on the layout after the ECO
+eco-check: eco-route
+	@$(eco_make) check
+
+eco-flat-timing: eco-final
+	@$(eco_make) flat-timing
+
+.PHONY: eco-synth eco-early-netlist eco-route eco-final eco-views eco eco-check eco-flat-timing
 
 # The ECO leaves the tile as it was. Compare its views with a build of the
 # tile from release 1.0's commit, given as TILE_REFERENCE.

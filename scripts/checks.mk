@@ -1,8 +1,10 @@
 # Project checks beyond sign-off
 
 LEVEL ?= dae_tile
-CHECK_LEVELS = dae_tile graph_cluster
+CHECK_LEVELS = dae_tile graph_cluster graph_cluster_eco
 TILE_LEVEL = dae_tile
+# the cluster that is delivered: release 1.0's layout after the ECO
+CLUSTER_LEVEL = graph_cluster_eco
 CHECKS_THREADS ?= 4
 CHECKS_DIR ?= build/checks
 
@@ -54,14 +56,14 @@ IR_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 
 ir-maps:
 	$(check_level)
-	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(LEVEL).limits.toml \
+	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(patsubst %_eco,%,$(LEVEL)).limits.toml \
 	  --liberty $(firstword $(SLOW_LIB_FILES)) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)
 
 # placed cells of the whole cluster against the plan
 PLANNED_CELLS = 236000
 
 cluster-cells:
-	python3 scripts/cluster_cells.py --tile-def build/$(TILE_LEVEL)/5_final.def --top-def build/graph_cluster/5_final.def \
+	python3 scripts/cluster_cells.py --tile-def build/$(TILE_LEVEL)/5_final.def --top-def build/$(CLUSTER_LEVEL)/5_final.def \
 	  --tile-module $(TILE_LEVEL) --planned $(PLANNED_CELLS)
 
 .PHONY: scan-check power-ratio ir-maps cluster-cells
@@ -72,7 +74,7 @@ doc/pictures/dae_tile.png: build/dae_tile/5_final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.16 PICTURE_BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
-doc/pictures/graph_cluster.png: build/graph_cluster/5_final.def build/dae_tile/5_final.lef scripts/layout_picture.tcl
+doc/pictures/graph_cluster.png: build/$(CLUSTER_LEVEL)/5_final.def build/dae_tile/5_final.lef scripts/layout_picture.tcl
 	mkdir -p doc/pictures
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.7 PICTURE_BLOCK_LEFS=build/dae_tile/5_final.lef QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/layout_picture.tcl
@@ -82,8 +84,9 @@ pictures: doc/pictures/dae_tile.png doc/pictures/graph_cluster.png
 
 # IR maps for the documents, from make ir-maps
 ir-pictures:
-	for level in dae_tile graph_cluster; do for net in $(IR_NETS); do \
-	  cp $(CHECKS_DIR)/ir/$$level/$$net.png doc/pictures/ir_$${level}_$$net.png || exit 1; done; done
+	for net in $(IR_NETS); do \
+	  cp $(CHECKS_DIR)/ir/dae_tile/$$net.png doc/pictures/ir_dae_tile_$$net.png || exit 1; \
+	  cp $(CHECKS_DIR)/ir/$(CLUSTER_LEVEL)/$$net.png doc/pictures/ir_graph_cluster_$$net.png || exit 1; done
 .PHONY: ir-pictures
 
 # power of each unit in the two runs of power-ratio

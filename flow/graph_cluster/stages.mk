@@ -145,8 +145,9 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/floorplan.stamp $(BLOCK_DIR)/power
 # about 47 um, while the hop that left a scan input at the far end of an
 # output net was 75 um.
 SCAN_HOP_LIMIT = 60
-check: $(BUILD_DIR)/place.stamp
-	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
+# In an ECO's folder it checks the routed layout, before fill.
+check: $(if $(ECO_START_DIR),$(BUILD_DIR)/route.stamp,$(BUILD_DIR)/place.stamp)
+	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) CHECK_STAGE=$(if $(ECO_START_DIR),4_route,2_place) $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
 
 # Driver, loads, routed length and slow-corner slews of the nets named in
 # NET_REPORT_NETS, on the final layout
