@@ -127,7 +127,7 @@ Runs are the testbench runs named by their ``+test`` plusarg.
    * - E1
      - The lone-tile rate could not be checked as written: in one shared window a tile's responses trail its requests by the round trip, and offset reads, old-value reads and write-backs share the request port, so a correct design would measure below 1,000.
      - serious
-     - The specification now fixes the measurement: one active vertex with at least 400 neighbors, the add kernel with a constant addend, a 24-cycle round trip, requests counted from the first ``GATHER`` to the last and responses from the first response to the last.
+     - The specification now fixes the measurement: one active vertex with at least 400 neighbors, the add kernel with no edge weights, a 24-cycle round trip, and both streams counted in the window from the first ``GATHER`` response to the last ``GATHER`` request, where they overlap.
      - ``stall`` (``lone_tile_gathers_per_kcycle``)
    * - E2
      - The ECO gave no timing figure for its changed path, from each tile's request register across the channel to the allocator's waiting count near the middle of the spine.

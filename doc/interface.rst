@@ -630,10 +630,11 @@ a kernel that reads no edge weights, sends a ``GATHER`` in every cycle and
 takes a ``GATHER`` response in every cycle once the first responses return. Its 32 gather-queue entries cover a 24-cycle round trip at
 that rate. The figure ``lone_tile_gathers_per_kcycle`` is measured with one
 active vertex in the whole cluster, whose list holds at least 400 entries,
-under the add kernel with a constant addend, at a 24-cycle round trip. It
-counts the tile's ``GATHER`` requests per 1,000 cycles from its first
-``GATHER`` request to its last, and its ``GATHER`` responses per 1,000 cycles
-from its first response to its last, and both must be 1,000. The request
+under the add kernel with no edge weights (PageRank), at a 24-cycle round
+trip. Its window runs from the tile's first ``GATHER`` response to its last
+``GATHER`` request, where both streams overlap. The figure is the lower of
+the tile's ``GATHER`` requests and ``GATHER`` responses in the window, per
+1,000 cycles of the window, and must be 1,000. The request
 credit loop that allows this rate is given under Tile ports.
 
 Tile ports
