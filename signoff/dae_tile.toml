@@ -5,6 +5,9 @@ design = "designs/dae_tile.json"
 
 [vars]
 power_run = "virus"
+# More plusargs of the power run stand apart from its name, because the
+# window's FIGURE names are made from power_run alone.
+power_plusargs = ""
 
 [files]
 synth = "build/dae_tile/synth/dae_tile.v"
@@ -51,6 +54,6 @@ reason = "a tile accepts a response by its tag alone; the spine has already deco
 
 # power of the virus run, which the IR limit is stated at
 [power]
-workload = "test=$power_run"
+workload = "test=$power_run $power_plusargs"
 from_ns = "${power_run}_window_start_ns"
 to_ns = "${power_run}_window_end_ns"

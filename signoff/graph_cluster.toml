@@ -6,6 +6,9 @@ patience = 3
 
 [vars]
 power_run = "virus"
+# More plusargs of the power run stand apart from its name, because the
+# window's FIGURE names are made from power_run alone.
+power_plusargs = ""
 
 [files]
 synth = "build/graph_cluster/synth/graph_cluster.v"
@@ -79,6 +82,6 @@ reason = "asynchronous ring reset, both edges synchronized by two plain flops on
 
 # power of the virus run, which the IR limit is stated at
 [power]
-workload = "test=$power_run"
+workload = "test=$power_run $power_plusargs"
 from_ns = "${power_run}_window_start_ns"
 to_ns = "${power_run}_window_end_ns"
