@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 LEVEL ?= dae_tile
-CHECK_LEVELS = dae_tile graph_cluster
+CHECK_LEVELS = dae_tile graph_cluster graph_cluster_eco
 TILE_LEVEL = dae_tile
 CHECKS_THREADS ?= 4
 CHECKS_DIR ?= build/checks
@@ -34,18 +34,27 @@ scan-check:
 	@$(call scan_sim_command,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log)
 	python3 scripts/scan_shift/scan_check.py judge --out $(SCAN_DIR) --log $(SCAN_DIR)/shift.log
 
-# virus against sustained workload, from two sign-off power runs
+# virus against sustained workload, from sign-off power runs
 VIRUS_RATIO_MIN = 1.3
 POWER_RUN_VARIABLE = power_run
+POWER_PLUSARGS_VARIABLE = power_plusargs
+
+# The workload again with a random flit on the ring in every ring_clk cycle.
+# Its power is reported beside the ratio and not judged.
+RING_LOAD_PERCENT = 100
+RING_LOAD_RUN = workload_ring
 
 # The top counts each tile with the tile's own power in the same bench run,
-# so the tile's two runs go first.
+# so the tile's runs go first.
 power_ratio_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro $(TILE_LEVEL)=$(CHECKS_DIR)/power/$(TILE_LEVEL))
 
-power-ratio:
+# The tile's bench and the ECO's read the patched copy of the sources.
+power-ratio: eco-src
 	$(check_level)
 	python3 scripts/power_ratio.py --level $(LEVEL) --config signoff/$(LEVEL).toml \
 	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
+	  --loaded $(RING_LOAD_RUN) --loaded-run workload --loaded-plusargs +ring_load_percent=$(RING_LOAD_PERCENT) \
+	  --loaded-says "ring: a flit in $(RING_LOAD_PERCENT)% of ring_clk cycles" --plusargs-variable $(POWER_PLUSARGS_VARIABLE) \
 	  $(power_ratio_macros) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
 
 # drop maps from the last whole sign-off run of a level
