@@ -273,7 +273,7 @@ def read_report(folder):
         stop(f"{path}: the power check gave no figure ({check.get('status')})")
     run = "unknown"
     for item in check.get("items", []):
-        match = re.search(r"on the run (\S+),", item.get("text", ""))
+        match = re.search(r"on the run (.+?), mode ", item.get("text", ""))
         if item.get("name") == "total" and match:
             run = match[1]
     return figures, run, report.get("inputs", {})
