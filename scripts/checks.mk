@@ -57,6 +57,35 @@ power-ratio: eco-src
 	  --loaded-says "ring: a flit in $(RING_LOAD_PERCENT)% of ring_clk cycles" --plusargs-variable $(POWER_PLUSARGS_VARIABLE) \
 	  $(power_ratio_macros) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
 
+# activity of each power run as SAIF, over the window that sign-off's power
+# counted, and read back on the final netlists
+ACTIVITY_DIR = $(CHECKS_DIR)/activity/$(LEVEL)
+ACTIVITY_RUNS = workload virus $(RING_LOAD_RUN)
+ACTIVITY_POWER_TOLERANCE = 5
+activity_blocks = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--block $(TILE_LEVEL)=build/$(TILE_LEVEL)/5_final.v)
+activity_netlists = --netlist build/$(LEVEL)/5_final.v $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--netlist build/$(TILE_LEVEL)/5_final.v)
+
+activity-saif:
+	$(check_level)
+	@for run in $(ACTIVITY_RUNS); do \
+	  work=$(ACTIVITY_DIR)/work/$$run; \
+	  rm -rf $$work $(ACTIVITY_DIR)/$$run.saif; \
+	  python3 scripts/activity_saif.py prepare --level $(LEVEL) --config signoff/$(LEVEL).toml --run $$run \
+	    --power-dir $(CHECKS_DIR)/power --netlist build/$(LEVEL)/5_final.v $(activity_blocks) --out $$work || exit 1; \
+	  echo "activity: $$run: simulating the final netlist, log in $$work/sim.log"; \
+	  $(call activity_sim_command,$$work); \
+	  python3 scripts/activity_saif.py finish --window $$work/window --scope $$work/scope --status $$work/status \
+	    --log $$work/sim.log --raw $$work/raw.saif $(activity_netlists) --saif $(ACTIVITY_DIR)/$$run.saif || exit 1; \
+	  echo "activity: $$run: reading it on the final netlist, log in $$work/read.log"; \
+	  ( set -a; . $$work/read.env; ACTIVITY_SAIF=$(ACTIVITY_DIR)/$$run.saif; ACTIVITY_LIBERTY="$(SLOW_LIB_FILES)"; \
+	    ACTIVITY_UNANNOTATED_MAX=0; ACTIVITY_POWER_TOLERANCE=$(ACTIVITY_POWER_TOLERANCE); \
+	    openroad -no_init -exit scripts/activity_read.tcl ) > $$work/read.log 2>&1; status=$$?; \
+	  grep -E '^activity read:' $$work/read.log; \
+	  [ $$status -eq 0 ] || { grep -m5 -E 'ERROR|Error' $$work/read.log; exit 1; }; \
+	done
+	@echo "activity: SAIF files in $(ACTIVITY_DIR)"
+.PHONY: activity-saif
+
 # drop maps from the last whole sign-off run of a level
 IR_NETS = VDD VSS
 IR_SIGNOFF_DIR ?= build/signoff/$(LEVEL)

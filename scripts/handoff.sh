@@ -38,9 +38,10 @@ for level in dae_tile graph_cluster; do
   done
   take "$level" "constraints/$level/$level.sdc" "${level}_source.sdc"
 
-  # activity of the virus and sustained runs, and the IR maps
-  for run in virus workload; do
+  # activity of the virus and sustained runs, as Tcl and as SAIF, and the IR maps
+  for run in virus workload workload_ring; do
     take "$level" "build/checks/power/$level/$run/activity/activity.tcl" "${level}_${run}_activity.tcl"
+    take "$level" "build/checks/activity/$level/$run.saif" "${level}_${run}_activity.saif"
   done
   for net in VDD VSS; do
     take "$level" "build/checks/ir/$level/$net.png" "${level}_ir_$net.png"

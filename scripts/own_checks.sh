@@ -52,6 +52,10 @@ check power_ratio_cluster make power-ratio LEVEL=graph_cluster
 check power_table_tile make power-table LEVEL=dae_tile
 check power_table_cluster make power-table LEVEL=graph_cluster
 
+# activity of the power runs as SAIF, read back on the final netlists
+check activity_tile make activity-saif LEVEL=dae_tile
+check activity_cluster make activity-saif LEVEL=graph_cluster
+
 # IR maps at each level
 check ir_maps_tile make ir-maps LEVEL=dae_tile
 check ir_maps_cluster make ir-maps LEVEL=graph_cluster
