@@ -38,9 +38,12 @@ Nothing that is built is committed.
    * - Constraints of each mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, and the source ``LEVEL_source.sdc``
      - sign-off's timing of each mode, written out as applied
-   * - Activity of the virus and the sustained workload
-     - ``LEVEL_virus_activity.tcl``, ``LEVEL_workload_activity.tcl``
+   * - Activity of the virus and the sustained workload, as Tcl
+     - ``LEVEL_virus_activity.tcl``, ``LEVEL_workload_activity.tcl``, ``LEVEL_workload_ring_activity.tcl``
      - sign-off's power runs in ``make power-ratio``
+   * - The same activity as SAIF
+     - ``LEVEL_virus_activity.saif``, ``LEVEL_workload_activity.saif``, ``LEVEL_workload_ring_activity.saif``
+     - ``make activity-saif``, a netlist run of the simulator over each power run's window
    * - IR drop maps at the virus power
      - ``LEVEL_ir_VDD.png``, ``LEVEL_ir_VSS.png``
      - ``make ir-maps`` from sign-off's drop analysis
@@ -48,6 +51,33 @@ Nothing that is built is committed.
 The timing views are written with one corner loaded in each session, so that
 the fast view carries the fast clock-to-output, and from constraints without
 driving cells, so that no arc carries a driver's delay.
+
+The Tcl activity files set the toggle density and the share of time at 1 of
+every pin, as sign-off's power check loaded them. The SAIF files carry the
+same bench runs over the windows that sign-off's power check counted,
+written by a run of the testbench on the final netlists. Each holds the nets of the
+level's netlist and the pins of every cell, in 1 ps units. The tile's file
+covers tile 0 and the cluster's covers the cluster with all eight tiles, so
+read them with these scopes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Scope for ``read_saif``
+     - Cells
+   * - ``dae_tile_*_activity.saif``
+     - ``graph_cluster_tb/dut/u_tile0``
+     - 22,203
+   * - ``graph_cluster_*_activity.saif``
+     - ``graph_cluster_tb/dut``
+     - 199,133, the tiles included
+
+OpenROAD's ``read_saif`` annotates every connected cell pin of the final
+netlists from these files, at the cluster with the tiles linked from their
+own netlist. Clock tree pins take the clock's activity instead. In the virus
+the idle tiles 1 to 7 keep 597 nets each that no write reached since the
+start. They hold an unknown value over the whole window and never toggle.
 
 Ports and pins
 --------------
@@ -240,6 +270,35 @@ random values and the pass-through bus inverting every bit at every flit. At
 the cluster every tile counts with tile 0's power in the same run, so the
 virus figure is an upper bound. Glitch power is left out, because the
 activity comes from simulation without cell delays.
+
+The recorded workload leaves the pass-through bus idle, and its two stages
+then draw about 0.003 mW. For the chip's power budget, use the second
+sustained figure, which is the same workload with a random flit on the ring
+in every ``ring_clk`` cycle (bench run ``+test=workload
++ring_load_percent=100``). It is reported beside the ratio and not held to
+1.3. It was measured on the release layouts with a virus run of its own
+(``runs/018_sustained_power.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sustained, ring loaded
+     - Virus, same measurement
+     - Virus over the ring-loaded workload
+   * - ``dae_tile`` (tile 0)
+     - 2.666 mW
+     - 5.214 mW
+     - 1.956
+   * - ``graph_cluster``, tiles included
+     - 33.13 mW
+     - 58.71 mW
+     - 1.772
+
+The ring load adds 5.92 mW at the cluster, of which 5.59 mW is in the
+spine's pass-through stages and 0.29 mW in its clock network. The tile does
+not see the ring. ``make power-ratio LEVEL=...`` measures all three runs at
+a level and fails when the ring-loaded figure cannot be measured.
 
 Known limits
 ------------
