@@ -54,7 +54,7 @@ check power_table_cluster make power-table LEVEL=graph_cluster_eco
 
 # activity of the power runs as SAIF, read back on the final netlists
 check activity_tile make activity-saif LEVEL=dae_tile
-check activity_cluster make activity-saif LEVEL=graph_cluster
+check activity_cluster make activity-saif LEVEL=graph_cluster_eco
 
 # IR maps at each level
 check ir_maps_tile make ir-maps LEVEL=dae_tile
