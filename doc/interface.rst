@@ -685,14 +685,23 @@ Each ``rsp<c>_flit`` comes from a register in the spine, shared by all tiles.
 It loads the flit of channel ``c`` at each edge at which ``mem<c>_rsp_valid``
 is high, and at every edge at which the spine's reset acts, so that the reset
 reaches every flop. It holds at every other edge, so the buses do not toggle
-between responses. A tile reads ``rsp<c>_flit`` only with its
-``rsp<c>_valid``.
+between responses. The register's clock gate opens at exactly the edges at
+which it loads. A tile reads ``rsp<c>_flit`` only with its ``rsp<c>_valid``.
 
 At the start of a phase the tile clears ``drop_count`` and pulses
 ``chunk_req``. After each grant it processes the chunk, pulses ``chunk_done``
 and asks again. After ``chunk_none`` it waits for the next start. The
 dispenser answers each request exactly once, grants at most one chunk a cycle
 and grants each chunk of the phase exactly once, rotating over the tiles.
+
+The tile computes the addresses of a granted chunk once, in registers that
+hold the addresses of its frontier word and its changed word, the first of
+its row offsets and old values, and the base of its value writes. They load
+at the edge at which the tile takes the grant, which is the edge after the
+one at which ``chunk_valid`` is high, and at every edge at which the tile's
+own reset register holds reset. Their clock gate opens at exactly these
+edges, so the registers hold for the whole chunk. Neither these registers nor
+the response flit registers above can be seen at a port of the cluster.
 
 The tile accepts a response only for a tag that it has reserved: a request
 with that tag is outstanding. For the two ``WRITE`` tags, which are shared by

@@ -9,12 +9,13 @@ TB_BENCH_LIST ?= tb/bench.f
 TB_RUN_LIST := tb/runs.f
 TEST ?=
 SIMULATORS ?= two four
+TB_DEFINES ?= +define+BENCH_WHITE_BOX
 
 strip_list = $(shell sed -e 's:#.*::' -e 's://.*::' $(1) 2>/dev/null)
 TB_SOURCES = $(call strip_list,$(TB_RTL_LIST)) $(call strip_list,$(TB_BENCH_LIST))
 
-$(TB_BUILD)/files.f: $(TB_RTL_LIST) $(TB_BENCH_LIST) | $(TB_BUILD)
-	@printf '%s\n' $(TB_SOURCES) > $@
+$(TB_BUILD)/files.f: $(TB_RTL_LIST) $(TB_BENCH_LIST) tb/tb.mk | $(TB_BUILD)
+	@printf '%s\n' $(TB_DEFINES) $(TB_SOURCES) > $@
 
 $(TB_BUILD):
 	@mkdir -p $@
