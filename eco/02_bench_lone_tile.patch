@@ -1,13 +1,13 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index bf0e307..36f685a 100644
+index b4d1c67..787a7d6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -74,10 +74,10 @@ Runs
       - sustained PageRank with one 512-entry list per tile at a 24-cycle round trip
       - R4, R14
     * - ``+test=virus``
--     - tile 0 alone sums one hot vertex of 800 neighbors (random values and addend) at a 28-cycle round trip, at its limit with every gather-queue entry taken; filler with tags that no tile issues, addressed to tile 0 from its first response on, takes every free response slot, and the ring inverts every bit at every flit; then all eight tiles sum random values at a 64-cycle round trip on random return channels
-+     - tile 0 alone sums one hot vertex of 800 neighbors (random values and addend) at a 24-cycle round trip, at its limit of one ``GATHER`` a cycle with every gather-queue entry taken; filler with tags that no tile issues, addressed to tile 0 from its first response on, takes every free response slot, and the ring inverts every bit at every flit; then all eight tiles sum random values at a 64-cycle round trip on random return channels
+-     - tile 0 alone sums one hot vertex of 800 neighbors (random values and addend) at a 28-cycle round trip, at its limit with every gather-queue entry taken; filler with tags that no tile issues, addressed to tile 0 from its first response on, takes every free response slot, and the ring inverts every bit at every flit; then all eight tiles sum random values at a 64-cycle round trip on random return channels, and then values with every bit set, with each gather-queue entry's responses returned on the four channels in turn
++     - tile 0 alone sums one hot vertex of 800 neighbors (random values and addend) at a 24-cycle round trip, at its limit of one ``GATHER`` a cycle with every gather-queue entry taken; filler with tags that no tile issues, addressed to tile 0 from its first response on, takes every free response slot, and the ring inverts every bit at every flit; then all eight tiles sum random values at a 64-cycle round trip on random return channels, and then values with every bit set, with each gather-queue entry's responses returned on the four channels in turn
       - R10
     * - ``+test=stall``
 -     - one tile alone on a 400-entry list at a 24-cycle round trip
@@ -23,10 +23,10 @@ index bf0e307..36f685a 100644
 +     - tile 0 sends and takes one ``GATHER`` flit in every cycle of the window, with at least 24 of them in the network
 +   * - ``lone_tile_one_per_cycle``
 +     - in the stall run the lone tile sends and takes one ``GATHER`` flit in every cycle from its first ``GATHER`` response to its last ``GATHER`` request
+    * - ``virus_entry_channels``
+      - in the last virus phase every gather-queue entry of every tile takes a value with every bit set on each of the four channels
     * - ``rotating_priority_bounds_wait``
-      - in the workload no tile waits more than 16 cycles between ``GATHER`` requests while every tile streams
-    * - ``weight_window_setup``
-@@ -192,6 +194,8 @@ Figures
+@@ -218,6 +220,8 @@ Figures
       - tile 0's ``GATHER`` responses per 1,000 cycles of that window, and the fewest of its ``GATHER`` requests in the network
     * - ``gather_queue_stall_cycles``, ``gather_issue_window_cycles``, ``gathers_in_flight_max``
       - cycles without a ``GATHER`` from the lone tile while its list streams, the length of that stream, and its largest number in flight
@@ -36,10 +36,10 @@ index bf0e307..36f685a 100644
  Memory network
  --------------
 diff --git a/tb/graph_cluster_tb.sv b/tb/graph_cluster_tb.sv
-index 090c5c8..4155015 100644
+index 6e48416..94d596b 100644
 --- a/tb/graph_cluster_tb.sv
 +++ b/tb/graph_cluster_tb.sv
-@@ -1388,7 +1388,11 @@ module graph_cluster_tb;
+@@ -1615,7 +1615,11 @@ module graph_cluster_tb;
    task automatic test_virus();
      int busy_tiles = 1;
      int degree = 800;
@@ -52,7 +52,7 @@ index 090c5c8..4155015 100644
      int in_flight_min = 24;
      csr_graph graph;
      phase_setup_t setup;
-@@ -1485,13 +1489,12 @@ module graph_cluster_tb;
+@@ -1712,13 +1716,12 @@ module graph_cluster_tb;
      note($sformatf("virus: %0d filler flits, %0d of %0d channel cycles in the window carry a flit",
                     net.junk_delivered, used, slots));
  
@@ -70,8 +70,8 @@ index 090c5c8..4155015 100644
                                              tile_responses, tile_requests, window));
      if (in_flight_low < in_flight_min)
        fail("virus_queues_full", $sformatf("tile 0 had only %0d GATHERs in the network", in_flight_low));
-@@ -1516,20 +1519,27 @@ module graph_cluster_tb;
-     run_phase(graph, setup, frontier, clean_flags());
+@@ -1763,20 +1766,27 @@ module graph_cluster_tb;
+     net.rotate_gather_channel = 0;
    endtask
  
 -  // One tile alone: issue stalls on a full gather queue
@@ -99,7 +99,7 @@ index 090c5c8..4155015 100644
      for (int t = 0; t < TILES; t++)
        if (net.gather_requests[t] > 0) begin
          if (tile >= 0)
-@@ -1546,6 +1556,27 @@ module graph_cluster_tb;
+@@ -1793,6 +1803,27 @@ module graph_cluster_tb;
      $display("FIGURE gather_queue_stall_cycles %0d", window - net.gather_requests[tile]);
      $display("FIGURE gather_issue_window_cycles %0d", window);
      $display("FIGURE gathers_in_flight_max %0d", net.gathers_in_flight_peak[tile]);
