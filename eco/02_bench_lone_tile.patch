@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index e4451ff..c332fd2 100644
+index b4d1c67..787a7d6 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -74,10 +74,10 @@ Runs
@@ -15,20 +15,18 @@ index e4451ff..c332fd2 100644
       - R11
     * - ``+test=capture``
       - capture mode (``test_mode`` high, ``scan_en`` low) for the whole run: ring resets, core resets and both together at their minimum lengths in mid-traffic, each acting through the synchronizer's bypass
-@@ -147,9 +147,11 @@ Port checks
+@@ -147,7 +147,9 @@ Port checks
     * - ``virus_channels_full``, ``virus_busy_tiles``
       - in the virus window every response channel carries a flit in every cycle, and only tile 0 sends ``GATHER`` requests
     * - ``virus_tile_at_limit``, ``virus_queues_full``
 -     - tile 0 sends and takes 6 ``GATHER`` flits in every 7 cycles of the window (its request credit loop), with at least 24 of them in the network
 +     - tile 0 sends and takes one ``GATHER`` flit in every cycle of the window, with at least 24 of them in the network
-    * - ``virus_entry_channels``
-      - in the last virus phase every gather-queue entry of every tile takes a value with every bit set on each of the four channels
 +   * - ``lone_tile_one_per_cycle``
 +     - in the stall run the lone tile sends and takes one ``GATHER`` flit in every cycle from its first ``GATHER`` response to its last ``GATHER`` request
+    * - ``virus_entry_channels``
+      - in the last virus phase every gather-queue entry of every tile takes a value with every bit set on each of the four channels
     * - ``rotating_priority_bounds_wait``
-      - in the workload no tile waits more than 16 cycles between ``GATHER`` requests while every tile streams
-    * - ``weight_window_setup``
-@@ -194,6 +196,8 @@ Figures
+@@ -218,6 +220,8 @@ Figures
       - tile 0's ``GATHER`` responses per 1,000 cycles of that window, and the fewest of its ``GATHER`` requests in the network
     * - ``gather_queue_stall_cycles``, ``gather_issue_window_cycles``, ``gathers_in_flight_max``
       - cycles without a ``GATHER`` from the lone tile while its list streams, the length of that stream, and its largest number in flight
@@ -38,10 +36,10 @@ index e4451ff..c332fd2 100644
  Memory network
  --------------
 diff --git a/tb/graph_cluster_tb.sv b/tb/graph_cluster_tb.sv
-index 812742e..3cd65ce 100644
+index 6e48416..94d596b 100644
 --- a/tb/graph_cluster_tb.sv
 +++ b/tb/graph_cluster_tb.sv
-@@ -1389,7 +1389,11 @@ module graph_cluster_tb;
+@@ -1615,7 +1615,11 @@ module graph_cluster_tb;
    task automatic test_virus();
      int busy_tiles = 1;
      int degree = 800;
@@ -54,7 +52,7 @@ index 812742e..3cd65ce 100644
      int in_flight_min = 24;
      csr_graph graph;
      phase_setup_t setup;
-@@ -1486,13 +1490,12 @@ module graph_cluster_tb;
+@@ -1712,13 +1716,12 @@ module graph_cluster_tb;
      note($sformatf("virus: %0d filler flits, %0d of %0d channel cycles in the window carry a flit",
                     net.junk_delivered, used, slots));
  
@@ -72,7 +70,7 @@ index 812742e..3cd65ce 100644
                                              tile_responses, tile_requests, window));
      if (in_flight_low < in_flight_min)
        fail("virus_queues_full", $sformatf("tile 0 had only %0d GATHERs in the network", in_flight_low));
-@@ -1537,20 +1540,27 @@ module graph_cluster_tb;
+@@ -1763,20 +1766,27 @@ module graph_cluster_tb;
      net.rotate_gather_channel = 0;
    endtask
  
@@ -101,7 +99,7 @@ index 812742e..3cd65ce 100644
      for (int t = 0; t < TILES; t++)
        if (net.gather_requests[t] > 0) begin
          if (tile >= 0)
-@@ -1567,6 +1577,27 @@ module graph_cluster_tb;
+@@ -1793,6 +1803,27 @@ module graph_cluster_tb;
      $display("FIGURE gather_queue_stall_cycles %0d", window - net.gather_requests[tile]);
      $display("FIGURE gather_issue_window_cycles %0d", window);
      $display("FIGURE gathers_in_flight_max %0d", net.gathers_in_flight_peak[tile]);
