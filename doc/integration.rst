@@ -12,7 +12,10 @@ Views
 
 ``make signoff`` builds both levels from a clean checkout and signs them off,
 and ``make handoff`` then collects every view under ``build/handoff/LEVEL``.
-Nothing that is built is committed.
+Nothing that is built is committed. The cluster of release 1.1 is release
+1.0's routed layout after the request-loop ECO (the plan, RTL freeze), built
+in ``build/graph_cluster_eco`` and handed over as ``graph_cluster``. The tile
+is unchanged from release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -303,16 +306,18 @@ a level and fails when the ring-loaded figure cannot be measured.
 Known limits
 ------------
 
-- A tile streaming alone sends 6 gathers in every 7 cycles, because its
-  request credit loop is one cycle longer than its FIFO in the spine is deep.
-  The cluster's rate of four gathers a cycle needs half a gather a cycle per
-  tile and is met.
-- The cluster places 8 x 22,203 + 21,509 = 199,133 cells, fewer than the
+- The cluster places 8 x 22,203 + 21,525 = 199,149 cells, fewer than the
   236,000 of the plan, because the specified function needs no more logic
   at the largest gather queue (the plan, Size).
-- The spine's response flit registers load only with their valid, which no
-  port of the cluster shows, so that rule is specified but not tested at the
-  ports. Two branches of the access unit are not reached by the bench.
+- The spine's response flit registers load only with their valid, and the
+  tiles' clock gates open only with their enables, which no port of the
+  cluster shows. The bench checks both by white-box reference in ``make sim``,
+  but sign-off's netlist and mutant runs cannot see those names, so there
+  they are not checked. Two branches of the access unit are not reached by
+  the bench.
+- Some registers still take a clock while idle: the offset prefetch
+  registers, the update buffer's counts and changed word (about 0.2 mW of
+  the tile's workload), and the free slot of each request FIFO in the spine.
 - Hold at FF has +6.8 ps left in the tile and +8.7 ps in the cluster, after
   8 ps of uncertainty. Flat timing across both levels is checked by the
   project's own script.

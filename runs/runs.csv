@@ -25,3 +25,6 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 024,6460171,graph_cluster,sign-off with --record,59.3,0.0,8.7,0,0,3832,21509,014_power_integrity.rst (SIGNOFF PASS)
 025,1839c00,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,014_power_integrity.rst (SIGNOFF PASS with the release bars; runs/signoff_dae_tile.txt)
 026,1839c00,graph_cluster,release sign-off (same run),59.3,0.0,8.7,0,0,3832,21509,014_power_integrity.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
+027,before a322ad7,graph_cluster_eco,ECO on release 1.0's routed layout (first version from the flag's data input),-102.9,-290.4,3.1,0,0,,21517,016_request_loop_eco.rst (setup missed through the core reset)
+028,before a322ad7,graph_cluster_eco,ECO on release 1.0's routed layout (tile pin; originals removed),20.2,0.0,3.1,0,0,,21517,016_request_loop_eco.rst (frozen placement failed on 59 removed cells)
+029,a322ad7,graph_cluster_eco,ECO final and sign-off of logic and timing (cells changed in place),58.5,0.0,8.7,0,0,3833,21525,016_request_loop_eco.rst (frozen and equivalence passed)
