@@ -1,20 +1,21 @@
 name,figure,value
-dae_tile,bench_cycles,2149
-dae_tile,bench_edge_updates_avg_per_kcycle,3376
+dae_tile,bench_cycles,2998
+dae_tile,bench_edge_updates_avg_per_kcycle,3385
 dae_tile,bench_edge_updates_bound_per_kcycle,3960
 dae_tile,bench_edge_updates_per_kcycle,4000
-dae_tile,bench_gather_issue_window_cycles,466
-dae_tile,bench_gather_queue_stall_cycles,66
+dae_tile,bench_gather_issue_window_cycles,400
+dae_tile,bench_gather_queue_stall_cycles,0
 dae_tile,bench_gather_request_gap_max,5
-dae_tile,bench_gathers_in_flight_max,22
+dae_tile,bench_gathers_in_flight_max,25
+dae_tile,bench_lone_tile_gathers_per_kcycle,1000
 dae_tile,bench_virus_channel_use_pct,100
-dae_tile,bench_virus_tile0_gathers_per_kcycle,857
+dae_tile,bench_virus_tile0_gathers_per_kcycle,1000
 dae_tile,bench_virus_tile0_in_flight_min,24
-dae_tile,bench_virus_window_end_ns,1061
-dae_tile,bench_virus_window_start_ns,157
+dae_tile,bench_virus_window_end_ns,917
+dae_tile,bench_virus_window_start_ns,142
 dae_tile,bench_workload_slots_per_vertex_x100,512
-dae_tile,bench_workload_window_end_ns,1163
-dae_tile,bench_workload_window_start_ns,153
+dae_tile,bench_workload_window_end_ns,1156
+dae_tile,bench_workload_window_start_ns,148
 dae_tile,cell_area_um2,3902.25
 dae_tile,core_area_um2,6215.75
 dae_tile,die_area_um2,6561
@@ -22,7 +23,7 @@ dae_tile,excepted_endpoints,0
 dae_tile,exceptions,2
 dae_tile,hold_slack_ns,0.006752
 dae_tile,period_ns,1
-dae_tile,power_mw,5.18688
+dae_tile,power_mw,5.40119
 dae_tile,setup_slack_ns,0.034581
 dae_tile,synth_cells,19858
 dae_tile,timed_endpoints,31470
@@ -56,3 +57,33 @@ graph_cluster,setup_slack_ns,0.059278
 graph_cluster,synth_cells,11826
 graph_cluster,timed_endpoints,39581
 graph_cluster,wire_length_um,534226
+graph_cluster_eco,bench_cycles,2998
+graph_cluster_eco,bench_edge_updates_avg_per_kcycle,3385
+graph_cluster_eco,bench_edge_updates_bound_per_kcycle,3960
+graph_cluster_eco,bench_edge_updates_per_kcycle,4000
+graph_cluster_eco,bench_gather_issue_window_cycles,400
+graph_cluster_eco,bench_gather_queue_stall_cycles,0
+graph_cluster_eco,bench_gather_request_gap_max,5
+graph_cluster_eco,bench_gathers_in_flight_max,25
+graph_cluster_eco,bench_lone_tile_gathers_per_kcycle,1000
+graph_cluster_eco,bench_virus_channel_use_pct,100
+graph_cluster_eco,bench_virus_tile0_gathers_per_kcycle,1000
+graph_cluster_eco,bench_virus_tile0_in_flight_min,24
+graph_cluster_eco,bench_virus_window_end_ns,917
+graph_cluster_eco,bench_virus_window_start_ns,142
+graph_cluster_eco,bench_workload_slots_per_vertex_x100,512
+graph_cluster_eco,bench_workload_window_end_ns,1156
+graph_cluster_eco,bench_workload_window_start_ns,148
+graph_cluster_eco,cell_area_um2,3833.17
+graph_cluster_eco,core_area_um2,16877.5
+graph_cluster_eco,die_area_um2,74947.6
+graph_cluster_eco,excepted_endpoints,68
+graph_cluster_eco,exceptions,10
+graph_cluster_eco,hold_slack_ns,0.008722
+graph_cluster_eco,max_delays_ns,11.8
+graph_cluster_eco,period_ns,1
+graph_cluster_eco,power_mw,60.0992
+graph_cluster_eco,setup_slack_ns,0.058482
+graph_cluster_eco,synth_cells,11863
+graph_cluster_eco,timed_endpoints,39581
+graph_cluster_eco,wire_length_um,534383

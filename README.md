@@ -12,64 +12,82 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.0, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 1839c00 gives SIGNOFF PASS at `dae_tile` and
-at `graph_cluster`, with the release bars, and every one of the project's own
-checks passes. `signoff/pending` holds no row. The commits after 1839c00
-change only documents, records and the generated pictures.
+**Status: release 1.1, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit @COMMIT@ gives SIGNOFF PASS at `dae_tile` and
+at the cluster after the ECO (`graph_cluster_eco`), with the release bars,
+and every one of the project's own checks passes. `signoff/pending` holds no
+row. Release 1.1 is release 1.0 with a functional ECO of the spine, which lets
+a tile that streams alone issue one gather a cycle (review case N7).
+
+## Releases
+
+| Version | Commit | What changed | `dae_tile` | Cluster |
+|---|---|---|---|---|
+| 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
+| 1.1 | @COMMIT@ | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
+
+The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure comes from that release run (runs 025 and 026 in `runs/runs.csv`)
-unless the last column names another run. The records in `runs/` give the
-reports behind them.
+Every figure comes from release 1.1's release run (runs @RUNS@ in
+`runs/runs.csv`, record `runs/019_release_1_1.rst`) unless the last column
+names another run. The records in `runs/` give the reports behind them.
 
 | Target | Specification | Tile | Cluster | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +34.6 ps | +59.3 ps | release |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +59.3 ps above) | release |
-| Hold at FF | 8 ps uncertainty | +6.8 ps | +8.7 ps | release |
-| Flat timing across both levels (own script) | no negative slack | | setup +29.3 ps, hold +6.4 ps at FF | release, own checks |
-| Placed cells | about 236,000 in all | 22,203 (19,858 after synthesis) | 21,509 (11,826); 8 x 22,203 + 21,509 = 199,133 in all | release, own checks |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | @TSETUP@ | @CSETUP@ | release |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the @CSETUP@ above) | release |
+| Hold at FF | 8 ps uncertainty | @THOLD@ | @CHOLD@ | release |
+| Flat timing across both levels (own script) | no negative slack | | @FLAT@ | release, own checks |
+| Placed cells | about 236,000 in all | 22,203 (19,858 after synthesis) | 21,525 (11,863); 8 x 22,203 + 21,525 = 199,149 in all | release, own checks |
 | Outline and utilization | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 58.2% | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | release |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | release |
-| SLVT share of cells (own script) | under 32% | 3.9% | 3.7% | release, own checks |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 (whole run 3,376) | release |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.128% | 0.673% | release |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.160% | 0.841%, sum 1.00% | 014 |
-| Virus over sustained power (own script) | at least 1.3 | 1.949 (5.187 over 2.662 mW) | 2.150 (58.49 over 27.20 mW) | release, own checks |
+| SLVT share of cells (own script) | under 32% | @TSLVT@ | @CSLVT@ | release, own checks |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | release |
+| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 (release 1.0: 857) | release, 016 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | @TIR@ | @CIR@ | release |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | @TIR125@ | @CIR125@, sum @IRSUM@ | release, own checks |
+| Virus over sustained power (own script) | at least 1.3 | @TRATIO@ | @CRATIO@ | release, own checks |
+| Virus over the ring-loaded sustained power (own script) | reported | @TRING@ | @CRING@ | release, own checks |
 | Scan chains of at most 400 flops (own script) | shift through every chain | 16 chains pass | 142 chains pass | release, own checks |
 | DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | release |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 27 of 30, 18 of 20 | 28 of 30, 19 of 20 | release |
-| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.3% | release |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | @TMUT@ | @CMUT@ | release |
+| Coverage | 90% of lines and branches | @TCOV@ | @CCOV@ | release |
 | Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | release |
 
-## Release 1.0
-
-Release 1.0 is tagged `v1.0`. Its figures come from the release run on
-commit 1839c00.
+## Release 1.1
 
 - Signed off: both levels, with every check of sign-off and the release bars,
   and the project's own checks (floorplan and scan targets, SLVT share, scan
-  shift, four-state outputs, flat timing, placed cells, virus ratio and unit
-  power, IR maps and hot spots).
-- Open: nothing stands in `signoff/pending`. The known limits of the design
-  are listed in the integration notes: a tile streaming alone reaches 6
-  gathers in 7 cycles (review case N7), the cluster places 199,133 cells
-  against about 236,000 planned (the plan, Size), one power-saving enable of
-  the spine is specified but shows at no port, and the drop analysis is
-  static. The mutants that no test catches yet are listed in
-  `runs/015_release.rst`.
-- Not judged in the release run: the lock check, which had no locked copy to
-  compare with in the clean checkout and gave N/A (`signoff lock` passes in
-  the working tree). The Murphi models (`make model`) run outside CI and
-  sign-off, and were not run again for this release.
+  shift, four-state outputs, flat timing, placed cells, virus ratio on both
+  sustained runs and unit power, SAIF activity, IR maps and hot spots).
+- The ECO (`eco/`, `runs/016_request_loop_eco.rst`): the RTL patch makes the
+  allocator count a tile's request from the edge that writes it into its FIFO,
+  so the request credit loop is 6 cycles against 6 places. The layout script
+  edits release 1.0's routed cluster (8 inverters and 8 cloned cells added,
+  59 cells reconnected in place, 40 nets routed again, nothing moved or
+  removed), and its sign-off configuration holds the start layout frozen. The
+  tile's netlists, layout and views equal release 1.0's (`make tile-compare`).
+- Open: nothing stands in `signoff/pending`. @SURVIVORS@ The known limits are
+  listed in the integration notes: the cluster places 199,149 cells against
+  about 236,000 planned (the plan, Size), some idle registers still take a
+  clock, two clock-gate rules are checked white-box only in `make sim`, and
+  the drop analysis is static.
+- Not judged in the release run: @LOCKNOTE@ The Murphi models (`make model`)
+  run outside CI and sign-off, and were not run again for this release.
 
 The hand-off views are built by `make handoff` after `make signoff` (the
-integration notes list them). Since the RTL freeze the tile's idle registers
-were gated (runs/013), which changed the RTL with the unit power table as its
-reason, and the spine's scan chains are stitched after the timed placement
-(runs/012).
+integration notes list them).
+
+### Rebuilding release 1.0
+
+Release 1.0 is rebuilt from its commit: check out 1839c00 and run
+`make signoff SIGNOFF_FLAGS=--release`, as its README says. On this commit
+the frozen sources rebuild release 1.0's layouts too (`make final
+BLOCK=dae_tile` and `make cluster-final`), since the ECO starts from them, and
+`signoff/graph_cluster.toml` still describes that cluster with release 1.0's
+bench in `tb/`.
 
 ## Use
 
@@ -83,14 +101,16 @@ outlive the checkout. The test command, which CI runs, is:
 
 | Command | What it does |
 |---|---|
-| `make sim` | every testbench run in the two-state and the four-state simulator |
+| `make sim` | every testbench run in the two-state and the four-state simulator, on release 1.0's sources; `make eco-src` and the variables in `tb/README.rst` run the patched copy of release 1.1 |
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
-| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views |
-| `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio and the power of each unit, IR maps and hot spots |
+| `make cluster-final cluster-views` | release 1.0's cluster from the frozen RTL to GDS, LEF and Liberty views |
+| `make eco` | the patched sources (`make eco-src`), their synthesis, the ECO on release 1.0's routed cluster, and its final stage and views in `build/graph_cluster_eco` |
+| `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with a build of release 1.0's tile |
+| `make signoff` | both levels from a clean checkout with the ECO, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs, the power of each unit, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
-| `make ci` | lock, design and bench checks with mutants and coverage; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
+| `make ci` | the patched sources; lock, design and bench checks with mutants and coverage of the cluster after the ECO; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
 Each flow stage saves its database and runs again only when the content of
 its inputs or settings changes.
@@ -101,6 +121,7 @@ its inputs or settings changes.
 - `doc/interface.rst`: the specification at the ports and registers
 - `doc/integration.rst`: what the chip provides and receives
 - `doc/design_review.rst`: the review findings, their fixes and their tests
+- `eco/`: the patches of release 1.1's ECO
 - `doc/models.rst`: the Murphi models, their decisions and counterexamples
 - `tb/README.rst`: the testbench runs and checks
 - `flow/dae_tile/README.rst`: the tile flow and its derived settings
