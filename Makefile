@@ -25,7 +25,8 @@ bumps: cluster-power-sources
 .PHONY: bumps
 
 # Every level from RTL to GDS, each level's sign-off, then the project's own
-# checks of what sign-off does not measure. The tile goes first, because the
+# checks of what sign-off does not measure. The patched sources come first,
+# since the tile's bench is the ECO's. The tile goes first, because the
 # top's sign-off needs the tile's passing run on the same GDS. The cluster
 # is release 1.0's layout, rebuilt from the frozen sources, and then the ECO
 # of release 1.1 on it. The own checks run even after a level fails, and the
@@ -35,6 +36,7 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS = dae_tile graph_cluster_eco
 signoff:
+	$(MAKE) eco-src
 	$(MAKE) final BLOCK=dae_tile NUM_THREADS=$(SIGNOFF_THREADS)
 	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) cluster-final eco NUM_THREADS=$(SIGNOFF_THREADS)

@@ -123,7 +123,7 @@ Runs are the testbench runs named by their ``+test`` plusarg.
      - A tile streaming alone sends 6 ``GATHER`` requests in every 7 cycles, not one a cycle: its request credit loop is 7 cycles (tile output register, spine input register, FIFO, two allocator stages, two credit registers) against 6 FIFO places, so R14's depth does not cover the loop.
      - minor
      - Fixed in release 1.1 by an ECO of the spine. The allocator counts a request as waiting from the edge that writes it into the FIFO (the tile's registered ``req_valid``), not one cycle later from the FIFO's captured flag, so the loop is 6 cycles against 6 places. A FIFO 7 deep would have cost 616 flops. The tile is unchanged.
-     - ``stall`` (``lone_tile_gathers_per_kcycle`` must be 1,000, and measures 858 on release 1.0), ``virus`` (tile 0 at one gather a cycle)
+     - ``stall`` (``lone_tile_gathers_per_kcycle`` must be 1,000, and measures 857 on release 1.0), ``virus`` (tile 0 at one gather a cycle)
    * - E1
      - The lone-tile rate could not be checked as written: in one shared window a tile's responses trail its requests by the round trip, and offset reads, old-value reads and write-backs share the request port, so a correct design would measure below 1,000.
      - serious

@@ -28,3 +28,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 027,before a322ad7,graph_cluster_eco,ECO on release 1.0's routed layout (first version from the flag's data input),-102.9,-290.4,3.1,0,0,,21517,016_request_loop_eco.rst (setup missed through the core reset)
 028,before a322ad7,graph_cluster_eco,ECO on release 1.0's routed layout (tile pin; originals removed),20.2,0.0,3.1,0,0,,21517,016_request_loop_eco.rst (frozen placement failed on 59 removed cells)
 029,a322ad7,graph_cluster_eco,ECO final and sign-off of logic and timing (cells changed in place),58.5,0.0,8.7,0,0,3833,21525,016_request_loop_eco.rst (frozen and equivalence passed)
+030,a1c8f34,dae_tile,sign-off with --record (bench of release 1.1),34.6,0.0,6.8,0,0,3902,22203,019_release_1_1.rst (SIGNOFF PASS)
+031,a1c8f34,graph_cluster_eco,sign-off with --record,58.5,0.0,8.7,0,0,3833,21525,019_release_1_1.rst (SIGNOFF PASS)
