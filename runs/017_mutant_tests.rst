@@ -60,11 +60,31 @@ Results
 Survivors that remain
 ---------------------
 
-In the tile's draw: the old-value request flag in the access unit's
-chunk-finished logic (5), the clear value of the update buffer's gather
-counts stuck at 0 (19) and the reset of those counts inverted (109), and bit
-17 of the access unit's weight address register inverted (99). No test and no
-argument of equivalence was written for them in this release.
+In the tile's draw four survivors remain: the old-value request flag in the
+access unit's chunk-finished logic (5), the clear of one update-buffer gather
+count at allocation (19 and 109), and bit 17 at the output of the access
+unit's weight address register (99). No input sequence is known to show
+them at a port or at a specified register, for these reasons, which are
+argued and not proved by a tool:
+
+* Mutant 5 drops ``!old_request_valid`` from the chunk-finished condition,
+  which also needs every update-buffer entry free. An entry whose old-value
+  request waits stays allocated, since it is freed only after its write-back,
+  which needs the old value, so the condition fails anyway.
+* Mutants 19 and 109 drop the clear of a gather count at allocation. An
+  entry is written back only with its count at zero and its last gather
+  issued, and no gather or lane result names it after that, so the count is
+  already zero at its next allocation. The reset's own clear is untouched.
+* Mutant 99 inverts bit 17 at the register's output, which also feeds its
+  hold and increment paths. A gather grant reloads the register from its own
+  output, which inverts the bit back, and a weight ``READ`` always follows its
+  own ``GATHER`` with no other load between, so every weight address leaves
+  the tile correct.
+
+A scratch build with probes in the access unit and the update buffer found no
+violation of these invariants in the twelve runs of release 1.0 (for example
+no allocation with a count above zero in 8,172 allocations of ``directed``).
+The probes were not kept.
 
 In the draw of the cluster after the ECO: 4 and 93, which only the white-box
 checks of ``make sim`` catch, and 28, a new draw of the ECO's sources, where
