@@ -48,8 +48,11 @@ UNITS = {
     ],
 }
 
+# The cluster after the ECO adds the cells of the waiting counters' new inputs
+UNITS["graph_cluster_eco"] = UNITS["graph_cluster"] + [("request-loop ECO cells", ["eco_"])]
+
 # Generate blocks whose index tells units apart, so register groups keep it
-KEPT_INDICES = {"dae_tile": ("g_lane",), "graph_cluster": ()}
+KEPT_INDICES = {"dae_tile": ("g_lane",), "graph_cluster": (), "graph_cluster_eco": ()}
 
 
 def say(text):
