@@ -227,20 +227,21 @@ power, from the bumps, summed over the two levels. It is shared as follows.
    * - ``dae_tile``
      - 1.0%
      - 0.8%
-     - 0.128%
-     - 0.160%
+     - 0.126%
+     - 0.158%
    * - ``graph_cluster``, down to the tile pins
      - 2.0%
      - 1.6%
-     - 0.673%
-     - 0.841%
+     - 0.676%
+     - 0.845%
    * - sum
      - 3.0%
      -
      -
      - 1.00%
 
-The worst drops of the cluster lie at the pass-through stages by the west
+These figures come from release 1.1's release run, whose virus drives tile 0
+at one gather a cycle. The worst drops of the cluster lie at the pass-through stages by the west
 and east edges, and those of the tile near its pin edge under the response
 ports (the power-integrity record in ``runs/``). The analysis is static, and
 the cluster's counts every tile at tile 0's virus power.
@@ -249,7 +250,7 @@ Power
 -----
 
 Sign-off's power at SS, 0.63 V and 100 C, on the final netlists and
-parasitics, with each run's own activity:
+parasitics, with each run's own activity, from release 1.1's release run:
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +260,16 @@ parasitics, with each run's own activity:
      - Virus
      - Ratio (at least 1.3)
    * - ``dae_tile`` (tile 0)
-     - 2.662 mW
-     - 5.187 mW
-     - 1.949
+     - 2.663 mW
+     - 5.401 mW
+     - 2.029
    * - ``graph_cluster``, tiles included
-     - 27.20 mW
-     - 58.49 mW
-     - 2.150
+     - 27.19 mW
+     - 60.10 mW
+     - 2.210
 
 The workload is the PageRank run at 4,000 edge updates per 1,000 cycles. The
-virus keeps tile 0 at its own limit, all four response channels busy with
+virus keeps tile 0 at its own limit of one gather a cycle, all four response channels busy with
 random values and the pass-through bus inverting every bit at every flit. At
 the cluster every tile counts with tile 0's power in the same run, so the
 virus figure is an upper bound. Glitch power is left out, because the
@@ -279,8 +280,8 @@ then draw about 0.003 mW. For the chip's power budget, use the second
 sustained figure, which is the same workload with a random flit on the ring
 in every ``ring_clk`` cycle (bench run ``+test=workload
 +ring_load_percent=100``). It is reported beside the ratio and not held to
-1.3. It was measured on the release layouts with a virus run of its own
-(``runs/018_sustained_power.rst``):
+1.3. Release 1.1's release run gave these figures (record 018 has the
+method):
 
 .. list-table::
    :header-rows: 1
@@ -291,15 +292,16 @@ in every ``ring_clk`` cycle (bench run ``+test=workload
      - Virus over the ring-loaded workload
    * - ``dae_tile`` (tile 0)
      - 2.666 mW
-     - 5.214 mW
-     - 1.956
+     - 5.401 mW
+     - 2.026
    * - ``graph_cluster``, tiles included
-     - 33.13 mW
-     - 58.71 mW
-     - 1.772
+     - 33.06 mW
+     - 60.10 mW
+     - 1.818
 
-The ring load adds 5.92 mW at the cluster, of which 5.59 mW is in the
-spine's pass-through stages and 0.29 mW in its clock network. The tile does
+On the release 1.0 layouts the ring load added 5.92 mW at the cluster, of
+which 5.59 mW was in the spine's pass-through stages and 0.29 mW in its
+clock network (record 018). The tile does
 not see the ring. ``make power-ratio LEVEL=...`` measures all three runs at
 a level and fails when the ring-loaded figure cannot be measured.
 

@@ -30,3 +30,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 029,a322ad7,graph_cluster_eco,ECO final and sign-off of logic and timing (cells changed in place),58.5,0.0,8.7,0,0,3833,21525,016_request_loop_eco.rst (frozen and equivalence passed)
 030,a1c8f34,dae_tile,sign-off with --record (bench of release 1.1),34.6,0.0,6.8,0,0,3902,22203,019_release_1_1.rst (SIGNOFF PASS)
 031,a1c8f34,graph_cluster_eco,sign-off with --record,58.5,0.0,8.7,0,0,3833,21525,019_release_1_1.rst (SIGNOFF PASS)
+032,1cbb292,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,019_release_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_dae_tile.txt)
+033,1cbb292,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,019_release_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)

@@ -13,10 +13,13 @@ every queue and buffer is built from flip-flops.
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
 **Status: release 1.1, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit @COMMIT@ gives SIGNOFF PASS at `dae_tile` and
-at the cluster after the ECO (`graph_cluster_eco`), with the release bars,
-and every one of the project's own checks passes. `signoff/pending` holds no
-row. Release 1.1 is release 1.0 with a functional ECO of the spine, which lets
+from a clean checkout of commit 1cbb292 gives SIGNOFF PASS at `dae_tile` and
+at the cluster after the ECO (`graph_cluster_eco`), with the release bars.
+Of the project's 19 own checks, 18 passed in that run. The unit power table
+of the cluster failed, because its script did not accept the new level's
+name. Commit 5ad7cb3 fixes the script, and the check then passed on the same
+build. No layout, netlist or figure of sign-off depends on that script.
+`signoff/pending` holds no row. Release 1.1 is release 1.0 with a functional ECO of the spine, which lets
 a tile that streams alone issue one gather a cycle (review case N7).
 
 ## Releases
@@ -24,44 +27,45 @@ a tile that streams alone issue one gather a cycle (review case N7).
 | Version | Commit | What changed | `dae_tile` | Cluster |
 |---|---|---|---|---|
 | 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
-| 1.1 | @COMMIT@ | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
+| 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure comes from release 1.1's release run (runs @RUNS@ in
+Every figure comes from release 1.1's release run (runs 032 and 033 in
 `runs/runs.csv`, record `runs/019_release_1_1.rst`) unless the last column
 names another run. The records in `runs/` give the reports behind them.
 
 | Target | Specification | Tile | Cluster | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | @TSETUP@ | @CSETUP@ | release |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the @CSETUP@ above) | release |
-| Hold at FF | 8 ps uncertainty | @THOLD@ | @CHOLD@ | release |
-| Flat timing across both levels (own script) | no negative slack | | @FLAT@ | release, own checks |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +34.6 ps | +58.5 ps | release |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +58.5 ps above) | release |
+| Hold at FF | 8 ps uncertainty | +6.8 ps | +8.7 ps | release |
+| Flat timing across both levels (own script) | no negative slack | | setup +29.3 ps, hold +6.4 ps at FF | release, own checks |
 | Placed cells | about 236,000 in all | 22,203 (19,858 after synthesis) | 21,525 (11,863); 8 x 22,203 + 21,525 = 199,149 in all | release, own checks |
 | Outline and utilization | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 58.2% | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | release |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | release |
-| SLVT share of cells (own script) | under 32% | @TSLVT@ | @CSLVT@ | release, own checks |
+| SLVT share of cells (own script) | under 32% | 3.9% | 3.7% | release, own checks |
 | Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | release |
 | A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 (release 1.0: 857) | release, 016 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | @TIR@ | @CIR@ | release |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | @TIR125@ | @CIR125@, sum @IRSUM@ | release, own checks |
-| Virus over sustained power (own script) | at least 1.3 | @TRATIO@ | @CRATIO@ | release, own checks |
-| Virus over the ring-loaded sustained power (own script) | reported | @TRING@ | @CRING@ | release, own checks |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.126% | 0.676% | release |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.158% | 0.845%, sum 1.00% | release (static drop scaled by 1.25) |
+| Virus over sustained power (own script) | at least 1.3 | 2.029 (5.401 over 2.663 mW) | 2.210 (60.10 over 27.19 mW) | release, own checks |
+| Virus over the ring-loaded sustained power (own script) | reported | 2.026 (over 2.666 mW) | 1.818 (over 33.06 mW) | release, own checks |
 | Scan chains of at most 400 flops (own script) | shift through every chain | 16 chains pass | 142 chains pass | release, own checks |
 | DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | release |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | @TMUT@ | @CMUT@ | release |
-| Coverage | 90% of lines and branches | @TCOV@ | @CCOV@ | release |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | release |
+| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.3% | release |
 | Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | release |
 
 ## Release 1.1
 
-- Signed off: both levels, with every check of sign-off and the release bars,
-  and the project's own checks (floorplan and scan targets, SLVT share, scan
+- Signed off: both levels, with every check of sign-off and the release bars.
+  The project's own checks (floorplan and scan targets, SLVT share, scan
   shift, four-state outputs, flat timing, placed cells, virus ratio on both
-  sustained runs and unit power, SAIF activity, IR maps and hot spots).
+  sustained runs and unit power, SAIF activity, IR maps and hot spots) passed,
+  the unit power table of the cluster after its script's fix.
 - The ECO (`eco/`, `runs/016_request_loop_eco.rst`): the RTL patch makes the
   allocator count a tile's request from the edge that writes it into its FIFO,
   so the request credit loop is 6 cycles against 6 places. The layout script
@@ -69,12 +73,15 @@ names another run. The records in `runs/` give the reports behind them.
   59 cells reconnected in place, 40 nets routed again, nothing moved or
   removed), and its sign-off configuration holds the start layout frozen. The
   tile's netlists, layout and views equal release 1.0's (`make tile-compare`).
-- Open: nothing stands in `signoff/pending`. @SURVIVORS@ The known limits are
+- Open: nothing stands in `signoff/pending`. The mutants that sign-off's draw still leaves are listed in
+  `runs/017_mutant_tests.rst`: 4 and 93 in the cluster, caught only by the
+  white-box checks of `make sim`, 28, a new draw of the ECO's sources, and
+  four in the tile that are argued to be equivalent. The known limits are
   listed in the integration notes: the cluster places 199,149 cells against
   about 236,000 planned (the plan, Size), some idle registers still take a
   clock, two clock-gate rules are checked white-box only in `make sim`, and
   the drop analysis is static.
-- Not judged in the release run: @LOCKNOTE@ The Murphi models (`make model`)
+- Not judged in the release run: nothing. The clean checkout stood beside the locked limits, so the lock check ran and passed at both levels. The Murphi models (`make model`)
   run outside CI and sign-off, and were not run again for this release.
 
 The hand-off views are built by `make handoff` after `make signoff` (the
