@@ -102,7 +102,7 @@ The tile
 --------
 
 The tile is built from the frozen sources, so its netlist and layout are
-release 1.0's. ``make tile-compare`` compared the tile built on this commit
+release 1.0's. ``make tile-compare`` compared the tile built on this commit (``RELEASE_1_0`` below stands for the build folder of that run)
 with the tile of release 1.0's release run (a clean checkout of 1839c00):
 
 .. code-block:: text
@@ -112,7 +112,7 @@ with the tile of release 1.0's release run (a clean checkout of 1839c00):
    compare-block: 5_final.spef: identical
    compare-block: views/dae_tile_slow.lib: identical
    compare-block: 5_final.gds: same geometry (224 cells)
-   compare-block: dae_tile in build/dae_tile equals /var/cache/deckhand-release/dae_tile in all 9 views
+   compare-block: dae_tile in build/dae_tile equals RELEASE_1_0/dae_tile in all 9 views
 
 Given the cluster's layouts before and after the ECO, the same script
 reports 9 of 9 views different and fails. The tile's bench is the patched
