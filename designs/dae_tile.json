@@ -40,12 +40,12 @@
       "build/eco/src/rtl/spine/spine_pt_stage.sv",
       "build/eco/src/rtl/spine/cluster_spine.sv",
       "build/eco/src/rtl/graph_cluster.sv",
-      "build/eco/src/model/graph_model_pkg.sv",
-      "build/eco/src/tb/bench_pkg.sv",
-      "build/eco/src/tb/graph_setup_pkg.sv",
-      "build/eco/src/tb/memory_network.sv",
-      "build/eco/src/tb/ring_agent.sv",
-      "build/eco/src/tb/graph_cluster_tb.sv"
+      "model/graph_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/graph_setup_pkg.sv",
+      "tb/memory_network.sv",
+      "tb/ring_agent.sv",
+      "tb/graph_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],

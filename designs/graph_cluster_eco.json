@@ -52,12 +52,12 @@
   "bench": {
     "top": "graph_cluster_tb",
     "files": [
-      "build/eco/src/model/graph_model_pkg.sv",
-      "build/eco/src/tb/bench_pkg.sv",
-      "build/eco/src/tb/graph_setup_pkg.sv",
-      "build/eco/src/tb/memory_network.sv",
-      "build/eco/src/tb/ring_agent.sv",
-      "build/eco/src/tb/graph_cluster_tb.sv"
+      "model/graph_model_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/graph_setup_pkg.sv",
+      "tb/memory_network.sv",
+      "tb/ring_agent.sv",
+      "tb/graph_cluster_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -338,7 +338,7 @@ The shorter loop is the fix: it removes the cycle at its cause and leaves the
 FIFO, the tile and the floorplan as they are. The ECO touches only the spine.
 The tile's netlist, layout and views are those of release 1.0, since its
 credit counter (3 bits) already holds every credit. ``eco/`` holds the RTL
-patch and the testbench patch, ``flow/graph_cluster/run_eco.tcl`` edits
+patch, the testbench in ``tb/`` is release 1.1's, ``flow/graph_cluster/run_eco.tcl`` edits
 release 1.0's routed layout, and the configuration of the cluster after the
 ECO adds a frozen table (placement, clock tree, pins and outline kept) and
 the lone-tile rate as a goal.

@@ -8,15 +8,15 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # copy the frozen sources and apply each patch in turn
-cp -r rtl tb model "$work"/
+cp -r rtl "$work"/
 for patch_file in "$@"; do
     echo "eco: applying $patch_file"
     patch -p1 -F0 --no-backup-if-mismatch -s -d "$work" < "$patch_file"
 done
 
 # point the file lists at the copy
-for list in "$work"/rtl/*.f "$work"/tb/bench.f; do
-    sed -i -E "s#^(rtl|tb|model)/#$out/\1/#" "$list"
+for list in "$work"/rtl/*.f; do
+    sed -i -E "s#^rtl/#$out/rtl/#" "$list"
 done
 
 # Replace only the files whose content changed, so that dates of the

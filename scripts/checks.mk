@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 LEVEL ?= dae_tile
-CHECK_LEVELS = dae_tile graph_cluster graph_cluster_eco
+CHECK_LEVELS = dae_tile graph_cluster_eco
 TILE_LEVEL = dae_tile
 # the cluster that is delivered: release 1.0's layout after the ECO
 CLUSTER_LEVEL = graph_cluster_eco
@@ -50,7 +50,7 @@ RING_LOAD_RUN = workload_ring
 # so the tile's runs go first.
 power_ratio_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro $(TILE_LEVEL)=$(CHECKS_DIR)/power/$(TILE_LEVEL))
 
-# The tile's bench and the ECO's read the patched copy of the sources.
+# The bench runs the spine of the ECO's patched copy at both levels.
 power-ratio: eco-src
 	$(check_level)
 	python3 scripts/power_ratio.py --level $(LEVEL) --config signoff/$(LEVEL).toml \

@@ -29,7 +29,7 @@ common = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-# describe the cluster
+# the cluster, as release 1.0 and the ECO share it
 cluster = {
     "top": "graph_cluster",
     "files": cluster_files,
@@ -52,24 +52,22 @@ cluster = {
 # keeps its frozen sources.
 eco_src = "build/eco/src"
 eco_cluster_files = [path if path in tile_files else f"{eco_src}/{path}" for path in cluster_files]
-eco_bench_files = [f"{eco_src}/{path}" for path in bench_files]
 eco_rest_of_rtl = [f"{eco_src}/{path}" for path in rest_of_rtl]
 
 # describe the cluster after the ECO
 cluster_eco = {
     **cluster,
     "files": eco_cluster_files,
-    "bench": {**cluster["bench"], "files": eco_bench_files},
 }
 
 # The tile is tested where it stands in the cluster of the ECO, whose
-# spine and bench come from the patched copy.
+# spine comes from the patched copy.
 tile = {
     "top": "dae_tile",
     "files": tile_files,
     "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
-    "bench": {"top": "graph_cluster_tb", "files": eco_rest_of_rtl + eco_bench_files, "inc": [], "data": [],
+    "bench": {"top": "graph_cluster_tb", "files": eco_rest_of_rtl + bench_files, "inc": [], "data": [],
               "seconds": 40, "instance": "dut.u_tile0", "plusargs": bench_runs},
     "flow": {"config": "flow/dae_tile/config.mk",
              "sdc": ["constraints/dae_tile/dae_tile.sdc"]},
@@ -80,7 +78,7 @@ tile = {
 # write or compare
 check = "--check" in sys.argv
 stale = 0
-for name, design in (("graph_cluster", cluster), ("graph_cluster_eco", cluster_eco), ("dae_tile", tile)):
+for name, design in (("graph_cluster_eco", cluster_eco), ("dae_tile", tile)):
     path = root / "designs" / f"{name}.json"
     text = json.dumps(design, indent=2) + "\n"
     if check:
