@@ -52,3 +52,11 @@ tile-compare:
 	@[ -n "$(TILE_REFERENCE)" ] || { echo "tile-compare: FAILED: set TILE_REFERENCE to a dae_tile build folder of release 1.0"; exit 1; }
 	python3 scripts/compare_block.py --block dae_tile --reference $(TILE_REFERENCE) --build build/dae_tile
 .PHONY: tile-compare
+
+# Compare the cluster after the ECO with a build of it from an earlier
+# commit, given as CLUSTER_REFERENCE (its graph_cluster_eco folder)
+CLUSTER_REFERENCE ?=
+cluster-compare:
+	@[ -n "$(CLUSTER_REFERENCE)" ] || { echo "cluster-compare: FAILED: set CLUSTER_REFERENCE to a graph_cluster_eco build folder"; exit 1; }
+	python3 scripts/compare_block.py --block graph_cluster --reference $(CLUSTER_REFERENCE) --build $(ECO_BUILD)
+.PHONY: cluster-compare

@@ -87,14 +87,21 @@ names another run. The records in `runs/` give the reports behind them.
 The hand-off views are built by `make handoff` after `make signoff` (the
 integration notes list them).
 
-### Rebuilding release 1.0
+### Rebuilding earlier releases
 
-Release 1.0 is rebuilt from its commit: check out 1839c00 and run
-`make signoff SIGNOFF_FLAGS=--release`, as its README says. On this commit
-the frozen sources rebuild release 1.0's layouts too (`make final
-BLOCK=dae_tile` and `make cluster-final`), since the ECO starts from them, and
-`signoff/graph_cluster.toml` still describes that cluster with release 1.0's
-bench in `tb/`.
+Each release is rebuilt from its own commit, in a clean checkout placed
+beside the locked limits, with an empty `build/`:
+
+| Release | Commands |
+|---|---|
+| 1.0 | `git checkout 1839c00 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
+
+At head the frozen sources still build release 1.0's cluster layout
+(`make cluster-final`), because the ECO starts from its routed database, but
+no sign-off configuration describes that cluster any more. The bench in
+`tb/` is release 1.1's and fails on release 1.0's spine (the stall and virus
+runs).
 
 ## Use
 
@@ -108,12 +115,13 @@ outlive the checkout. The test command, which CI runs, is:
 
 | Command | What it does |
 |---|---|
-| `make sim` | every testbench run in the two-state and the four-state simulator, on release 1.0's sources; `make eco-src` and the variables in `tb/README.rst` run the patched copy of release 1.1 |
+| `make sim` | the patched sources of release 1.1 (`make eco-src`), then every testbench run in the two-state and the four-state simulator, with the white-box checks |
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
 | `make cluster-final cluster-views` | release 1.0's cluster from the frozen RTL to GDS, LEF and Liberty views |
 | `make eco` | the patched sources (`make eco-src`), their synthesis, the ECO on release 1.0's routed cluster, and its final stage and views in `build/graph_cluster_eco` |
-| `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with a build of release 1.0's tile |
+| `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
+| `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster after the ECO (`DIR` is its `graph_cluster_eco` build folder) |
 | `make signoff` | both levels from a clean checkout with the ECO, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs, the power of each unit, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
@@ -128,7 +136,7 @@ its inputs or settings changes.
 - `doc/interface.rst`: the specification at the ports and registers
 - `doc/integration.rst`: what the chip provides and receives
 - `doc/design_review.rst`: the review findings, their fixes and their tests
-- `eco/`: the patches of release 1.1's ECO
+- `eco/`: the RTL patch of release 1.1's ECO
 - `doc/models.rst`: the Murphi models, their decisions and counterexamples
 - `tb/README.rst`: the testbench runs and checks
 - `flow/dae_tile/README.rst`: the tile flow and its derived settings
