@@ -26,7 +26,9 @@ A full check passes when the verifier finds no error. A variant passes when it
 fails with the message expected for it. A run that takes longer than five
 minutes is stopped and fails. Everything is written to ``build/formal/``,
 where the log of each run is named after the run and holds the trace of its
-counterexample. The target is not part of CI.
+counterexample. The target is not part of CI, because the requirements keep
+the models outside it and its four minutes would take CI close to its
+20-minute aim.
 
 Link protocol model
 -------------------
@@ -133,6 +135,9 @@ The model leaves out the following.
 * The ring clock and the pass-through pipeline.
 * The rotating priorities of the allocator and the dispenser. Every order is
   allowed in their place.
+* The allocator's count of waiting requests and the cycles of the request
+  credit loop. The FIFO's valid flag stands for both the entry and the count,
+  and the tile's credit returns in the step that sends its request on.
 * A controller that writes ``START`` while it waits.
 * The first cycles after ``rst_n`` falls, in which flits are still dropped.
   The model asserts a reset in one step.
@@ -423,3 +428,40 @@ link model finds no error with ``CREDIT_WAIT`` = ``MAX_SKEW`` = 2 (1,423,884
 states, 111 s) or with the tile credit wait at 1 (1,543,384 states, 127 s).
 The models check the rules, not the RTL, so the RTL and the testbench must be
 held to the decisions above on their own.
+
+Request-loop ECO of release 1.1
+-------------------------------
+
+Release 1.1 counts a request as waiting in the allocator from the tile's
+registered ``req_valid`` (port ``tile_request``) instead of the FIFO's
+captured flag, one edge earlier. The FIFO entry and the count are then loaded
+at the same edge, and the request credit loop is 6 cycles against 6 places.
+
+The link model has no waiting count and no time in the credit loop, so the
+ECO does not reach it. The rules that the change could touch are the ones
+around the FIFO. The rules "tile issues GATHER" and "tile issues WRITE" fill
+it under a tile credit, and "spine sends a tile request" takes the head, empties
+the FIFO and returns the credit in one step. The checks that read them are
+the invariants "tile credits within SPINE_FIFO_DEPTH" and "one outstanding
+request for each reserved tag" and the assertion "tile request without FIFO
+space". None of them changes, for these reasons:
+
+* The model lets the spine send a request in any step after the tile has
+  written it, which is what release 1.1 does. Release 1.0's count lagged the
+  entry by a cycle, which only delayed the grant, and the model never relied
+  on that delay.
+* The length of the loop sets the rate of a lone tile, and the model checks
+  no rate. Outside the reset start-up a step is an event without duration.
+* The FIFO and the count both reset with the spine's core reset, and the ECO
+  changes neither the FIFO's initial credits nor their wait. The initial tile
+  credits of the rule "clock tick" and ``TILE_CREDIT_WAIT`` stay as they were.
+
+A count that ran ahead of the FIFO would grant a place that holds no request.
+That lies below the model's steps and is left to the RTL, whose FIFO asserts
+that every pop finds an entry.
+
+The model files were therefore kept as they were, and ``make model`` was run
+again on release 1.1 with every variant. Both full checks passed with the
+state counts given under Results (1,543,384 and 1,773,107), and each of the
+thirteen variants failed with its expected message. The run record "Protocol
+models on release 1.1" gives every line of the run.
