@@ -415,8 +415,8 @@ The figures below are from ``make model`` with two threads.
      - 45 s
      - no error
    * - 13 variants
-     - 9 to about 80,000
-     - 1 s or less each
+     - 9 to about 90,000
+     - 2 s or less each
      - each fails as expected
 
 The verifier searches with two threads, so a variant can stop after a
