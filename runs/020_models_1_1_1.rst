@@ -18,8 +18,8 @@ therefore kept as they were. The reasons are given in Protocol models,
 section Request-loop ECO of release 1.1, and the count and the loop's cycles
 were added to what the link model leaves out (section Link protocol model).
 
-Both models and all thirteen variants were run on the model files at commit
-e3bdadf, from an empty ``build/formal/``, with two verifier threads:
+Both models and all thirteen variants were run on the model files of commit
+fd68dec (unchanged since release 1.0), from an empty ``build/formal/``, with two verifier threads:
 
 .. code-block:: text
 
