@@ -64,4 +64,8 @@ sim-runs: $(TB_BUILD)/files.f $(if $(filter two,$(SIMULATORS)),$(TB_BUILD)/two_s
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: sim sim-runs
+# Each white-box check against a copy of the design that breaks its rule
+white-box-breaks:
+	@bash scripts/white_box_breaks.sh
+
+.PHONY: sim sim-runs white-box-breaks
