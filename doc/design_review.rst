@@ -8,7 +8,10 @@ release 1.1, which fixes N7, was read in the same way against the plan and
 the specification alone, which gave E1 to E7. Each row gives the failing case that was
 worked through the plan, its severity, the fix now in the plan or the
 interface specification, and the testbench run or flow run that covers it.
-Runs are the testbench runs named by their ``+test`` plusarg.
+Runs are the testbench runs named by their ``+test`` plusarg. Rows M5, M19
+and M99 are the tile's mutants that sign-off's draw still leaves alive in
+release 1.1. Each is argued to be equivalent, and the invariant that its
+argument rests on is kept as a white-box check of ``make sim``.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,18 @@ Runs are the testbench runs named by their ``+test`` plusarg.
      - minor
      - The plan says that depths from 9 meet the rule. The design uses 16.
      - none needed (a document)
+   * - M5
+     - Mutant 5 drops ``!old_request_valid`` from the access unit's chunk-finished condition. It would show only if an old-value request could wait while every update-buffer entry is free.
+     - minor
+     - None in the RTL. The request's own entry stays allocated until its write-back, which needs the old value, so ``&update_free`` is low whenever the request waits.
+     - ``old_request_entry_allocated`` in ``make sim``, seen to fail on a broken copy (``make white-box-breaks``); not proved by a tool. Sign-off's draw still counts the mutant as a survivor, because its netlist runs cannot see the names.
+   * - M19
+     - Mutants 19 and 109 drop the clear of one update-buffer gather count at allocation (entries 2 and 5 in the draw). They would show only if an entry could be allocated with its count above zero.
+     - minor
+     - None in the RTL. An entry is written back only with its count at zero and its last gather issued, and no gather or lane result names it after that.
+     - ``alloc_count_zero`` in ``make sim``, seen to fail on a broken copy (``make white-box-breaks``); not proved by a tool. Sign-off's draw still counts both mutants as survivors, because its netlist runs cannot see the names.
+   * - M99
+     - Mutant 99 inverts bit 17 at the output of the access unit's weight address register, which also feeds its hold and increment paths. It would show only if a weight ``READ`` could leave after an even number of the register's reloads from its own output.
+     - minor
+     - None in the RTL. The gather grant reloads the register from its output once, which inverts the bit back, and each weight ``READ`` follows its own ``GATHER`` with no other walker clock edge between.
+     - ``weight_read_follows_gather`` in ``make sim``, seen to fail on a broken copy (``make white-box-breaks``); not proved by a tool. Sign-off's draw still counts the mutant as a survivor, because its netlist runs cannot see the names.
