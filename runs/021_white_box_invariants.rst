@@ -9,7 +9,7 @@ the probes were not kept. The bench now checks these invariants in every
 tile of every run of ``make sim``, as white-box checks beside
 ``rsp_flit_loads`` and ``chunk_gate_opens``, and ``make white-box-breaks``
 shows each white-box check failing on a broken copy of the design. The RTL
-is unchanged. All figures below were made on commit 80074f2.
+is unchanged. All figures below were made on the bench of commit 60f6ed3.
 
 The checks are two modules at the end of ``tb/graph_cluster_tb.sv``, bound
 into every ``update_buffer`` and every ``access_unit``, so that they run in
