@@ -11,7 +11,9 @@ interface specification, and the testbench run or flow run that covers it.
 Runs are the testbench runs named by their ``+test`` plusarg. Rows M5, M19
 and M99 are the tile's mutants that sign-off's draw still leaves alive in
 release 1.1. Each is argued to be equivalent, and the invariant that its
-argument rests on is kept as a white-box check of ``make sim``.
+argument rests on is kept as a white-box check of ``make sim``. Row M28 is
+the survivor of the draw of the cluster after the ECO that a new test now
+catches.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +179,8 @@ argument rests on is kept as a white-box check of ``make sim``.
      - minor
      - None in the RTL. The gather grant reloads the register from its output once, which inverts the bit back, and each weight ``READ`` follows its own ``GATHER`` with no other walker clock edge between.
      - ``weight_read_follows_gather`` in ``make sim``, seen to fail on a broken copy (``make white-box-breaks``); not proved by a tool. Sign-off's draw still counts the mutant as a survivor, because its netlist runs cannot see the names.
+   * - M28
+     - Mutant 28 of the cluster after the ECO holds one channel's accepted flag at 1 in tile 0's response router, so a stray response on that channel counts as accepted and is not dropped. The config run sent its stray tile responses on random channels, and none fell on that one.
+     - minor
+     - None in the RTL. The config run now sends a stray response to every tile on every channel (32 in all), and the completion word's drop count must be 32.
+     - ``config`` (``completion_dropped``: 31 against 32 with the mutant), caught in sign-off's draw

@@ -314,9 +314,17 @@ Known limits
 - The spine's response flit registers load only with their valid, and the
   tiles' clock gates open only with their enables, which no port of the
   cluster shows. The bench checks both by white-box reference in ``make sim``,
-  but sign-off's netlist and mutant runs cannot see those names, so there
-  they are not checked. Two branches of the access unit are not reached by
-  the bench.
+  and so it checks the invariants that the tile's four surviving mutants
+  (5, 19, 109 and 99) are argued on. ``make white-box-breaks`` shows each of
+  these checks failing on a broken copy. Sign-off's netlist and mutant runs
+  cannot see those names, so there they are not checked, and mutants 4 and
+  93 of the cluster and the tile's four stay survivors in sign-off's draw.
+  No tool proves the four invariants. Two branches of the access unit are
+  not reached by the bench.
+- The protocol models leave the spine's waiting count and the cycles of the
+  request credit loop out, so the ECO's shorter loop is checked by the
+  bench's lone-tile rate and the request FIFO's assertions, not by a model
+  (Protocol models, section Request-loop ECO of release 1.1).
 - Some registers still take a clock while idle: the offset prefetch
   registers, the update buffer's counts and changed word (about 0.2 mW of
   the tile's workload), and the free slot of each request FIFO in the spine.
@@ -325,3 +333,6 @@ Known limits
   project's own script.
 - The drop analysis is static. There is no dynamic drop or electromigration
   check, since the kit's technology LEF has no current limits.
+- Sign-off's lock check compares the limits with the locked copy that stands
+  beside the checkout. In a clone without it the check gives N/A, so only a
+  run beside the locked copy, such as the release run, judges it.
