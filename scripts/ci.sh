@@ -31,6 +31,9 @@ step eco_src make eco-src
 # run the bench, design and lock checks with mutants and coverage
 step bench signoff run signoff/graph_cluster_eco.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/ci/signoff-bench
 
+# run the white-box checks in the four-state simulator, and see each fail on its broken copy
+step white_box bash -c 'make sim SIMULATORS=four TB_BUILD=build/ci/tb && make white-box-breaks'
+
 # place the tile and prove its netlist
 step tile_flow bash .ci/flow.sh
 

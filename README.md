@@ -116,6 +116,7 @@ outlive the checkout. The test command, which CI runs, is:
 | Command | What it does |
 |---|---|
 | `make sim` | the patched sources of release 1.1 (`make eco-src`), then every testbench run in the two-state and the four-state simulator, with the white-box checks |
+| `make white-box-breaks` | fails each white-box check of the bench once on a broken copy of release 1.1's sources, and passes the unbroken copy |
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
 | `make cluster-final cluster-views` | release 1.0's cluster from the frozen RTL to GDS, LEF and Liberty views |
@@ -125,7 +126,7 @@ outlive the checkout. The test command, which CI runs, is:
 | `make signoff` | both levels from a clean checkout with the ECO, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs, the power of each unit, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
-| `make ci` | the patched sources; lock, design and bench checks with mutants and coverage of the cluster after the ECO; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
+| `make ci` | the patched sources; lock, design and bench checks with mutants and coverage of the cluster after the ECO; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
 Each flow stage saves its database and runs again only when the content of
 its inputs or settings changes.
