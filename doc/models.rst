@@ -26,7 +26,7 @@ A full check passes when the verifier finds no error. A variant passes when it
 fails with the message expected for it. A run that takes longer than five
 minutes is stopped and fails. Everything is written to ``build/formal/``,
 where the log of each run is named after the run and holds the trace of its
-counterexample. The target is not part of CI, because the requirements keep
+counterexample. The target is not part of CI, because the project's requirements keep
 the models outside it and its four minutes would take CI close to its
 20-minute aim.
 

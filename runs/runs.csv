@@ -34,3 +34,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 033,1cbb292,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,019_release_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)
 034,8c418fe,dae_tile,sign-off --only lock/design/bench/mutants/coverage with --record (release 1.1's bench in tb/),,,,,,,,022_release_1_1_1.rst (bench figures equal to the record; mutants 28 of 30 and 18 of 20)
 035,8c418fe,graph_cluster_eco,sign-off --only lock/design/bench/mutants/coverage with --record (same bench),,,,,,,,022_release_1_1_1.rst (bench figures equal to the record; mutants 29 of 30 and 19 of 20; survivor 28 caught by config)
+036,e260196,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; 19 of 19 own checks; runs/signoff_dae_tile.txt)
+037,e260196,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)

@@ -12,15 +12,18 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.1, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit 1cbb292 gives SIGNOFF PASS at `dae_tile` and
-at the cluster after the ECO (`graph_cluster_eco`), with the release bars.
-Of the project's 19 own checks, 18 passed in that run. The unit power table
-of the cluster failed, because its script did not accept the new level's
-name. Commit 5ad7cb3 fixes the script, and the check then passed on the same
-build. No layout, netlist or figure of sign-off depends on that script.
-`signoff/pending` holds no row. Release 1.1 is release 1.0 with a functional ECO of the spine, which lets
-a tile that streams alone issue one gather a cycle (review case N7).
+**Status: release 1.1.1, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit e260196, beside the locked limits and with an
+empty `build/`, gives SIGNOFF PASS at `dae_tile` and at the cluster after the
+ECO (`graph_cluster_eco`) with the release bars, passes all 19 of the
+project's own checks, and ends with status 0. `signoff/pending` holds no row.
+Release 1.1.1 changes no layout, netlist or constraint of release 1.1. Its
+netlists, layouts and views equal release 1.1's at both levels. It makes
+`tb/` the bench that release 1.1 runs, catches the ECO draw's last new
+survivor, keeps the invariants behind the tile's four remaining survivors as
+white-box checks, and runs the protocol models on release 1.1. Release 1.1
+is release 1.0 with a functional ECO of the spine, which lets a tile that
+streams alone issue one gather a cycle (review case N7).
 
 ## Releases
 
@@ -28,14 +31,16 @@ a tile that streams alone issue one gather a cycle (review case N7).
 |---|---|---|---|---|
 | 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
 | 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
+| 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure comes from release 1.1's release run (runs 032 and 033 in
-`runs/runs.csv`, record `runs/019_release_1_1.rst`) unless the last column
-names another run. The records in `runs/` give the reports behind them.
+Every figure comes from release 1.1.1's release run (runs 036 and 037 in
+`runs/runs.csv`, record `runs/022_release_1_1_1.rst`, from commit e260196)
+unless the last column names another run. The records in `runs/` give the
+reports behind them.
 
 | Target | Specification | Tile | Cluster | Run |
 |---|---|---|---|---|
@@ -55,34 +60,55 @@ names another run. The records in `runs/` give the reports behind them.
 | Virus over the ring-loaded sustained power (own script) | reported | 2.026 (over 2.666 mW) | 1.818 (over 33.06 mW) | release, own checks |
 | Scan chains of at most 400 flops (own script) | shift through every chain | 16 chains pass | 142 chains pass | release, own checks |
 | DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | release |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | release |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | release |
 | Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.3% | release |
 | Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | release |
 
-## Release 1.1
+## Release 1.1.1
 
-- Signed off: both levels, with every check of sign-off and the release bars.
-  The project's own checks (floorplan and scan targets, SLVT share, scan
-  shift, four-state outputs, flat timing, placed cells, virus ratio on both
-  sustained runs and unit power, SAIF activity, IR maps and hot spots) passed,
-  the unit power table of the cluster after its script's fix.
-- The ECO (`eco/`, `runs/016_request_loop_eco.rst`): the RTL patch makes the
-  allocator count a tile's request from the edge that writes it into its FIFO,
-  so the request credit loop is 6 cycles against 6 places. The layout script
-  edits release 1.0's routed cluster (8 inverters and 8 cloned cells added,
-  59 cells reconnected in place, 40 nets routed again, nothing moved or
-  removed), and its sign-off configuration holds the start layout frozen. The
-  tile's netlists, layout and views equal release 1.0's (`make tile-compare`).
-- Open: nothing stands in `signoff/pending`. The mutants that sign-off's draw still leaves are listed in
-  `runs/017_mutant_tests.rst`: 4 and 93 in the cluster, caught only by the
-  white-box checks of `make sim`, 28, a new draw of the ECO's sources, and
-  four in the tile that are argued to be equivalent. The known limits are
-  listed in the integration notes: the cluster places 199,149 cells against
-  about 236,000 planned (the plan, Size), some idle registers still take a
-  clock, two clock-gate rules are checked white-box only in `make sim`, and
-  the drop analysis is static.
-- Not judged in the release run: nothing. The clean checkout stood beside the locked limits, so the lock check ran and passed at both levels. The Murphi models (`make model`)
-  run outside CI and sign-off, and were not run again for this release.
+- Signed off: both levels, with every check of sign-off and the release bars,
+  and all 19 own checks (floorplan and scan targets, SLVT share, scan shift,
+  four-state outputs, flat timing, placed cells, virus ratio on both
+  sustained runs, unit power, SAIF activity, IR maps and hot spots) in the
+  same run, which ended with status 0. `make handoff` passed on its build.
+- Same design as release 1.1: `make tile-compare` and `make cluster-compare`
+  find the release run's netlists, DEF, LEF, parasitics and Liberty views
+  byte for byte equal to those of release 1.1's release run, and its GDS of
+  the same geometry, at both levels (`runs/022_release_1_1_1.rst`).
+- The ECO of release 1.1 (`eco/`, `runs/016_request_loop_eco.rst`): the RTL
+  patch makes the allocator count a tile's request from the edge that writes
+  it into its FIFO, so the request credit loop is 6 cycles against 6 places.
+  The layout script edits release 1.0's routed cluster (8 inverters and 8
+  cloned cells added, 59 cells reconnected in place, 40 nets routed again,
+  nothing moved or removed), and its sign-off configuration holds the start
+  layout frozen.
+- The bench: `tb/` holds release 1.1's bench, and `make sim`, CI, sign-off's
+  bench, mutant and coverage runs and the power runs all read it, against
+  the ECO's patched spine. The config run now sends a stray response to
+  every tile on every channel, which catches the ECO draw's survivor 28
+  (review row M28). The bench's figures are unchanged, and were recorded
+  again (runs 034 and 035).
+- The tile's survivors 5, 19, 109 and 99: the invariants that they are argued
+  on are white-box checks of `make sim` in every tile, and `make
+  white-box-breaks` shows each failing on a broken copy of the design
+  (`runs/021_white_box_invariants.rst`, review rows M5, M19 and M99). They
+  are not proved by a tool, and sign-off's draw still counts them.
+- The protocol models ran on release 1.1 and pass, with all thirteen
+  deliberate counterexamples (`runs/020_models_1_1_1.rst`). The models
+  document says why the ECO does not reach the link model, which leaves the
+  spine's waiting count out. `make model` stays outside CI, because the
+  project's requirements keep it there and its four minutes would bring CI near its
+  20-minute aim.
+- Open: nothing stands in `signoff/pending`. In sign-off's draw the cluster
+  keeps survivors 4 and 93 and the tile keeps 5, 19, 109 and 99, all caught
+  or guarded only by the white-box checks of `make sim`, since sign-off's
+  netlist runs cannot see the names. The known limits are listed in the
+  integration notes: the cluster places 199,149 cells against about 236,000
+  planned (the plan, Size), some idle registers still take a clock, and the
+  drop analysis is static, with no dynamic drop or electromigration check.
+  The lock check gives N/A in a clone with no locked copy beside it.
+- Not judged in the release run: nothing. The clean checkout stood beside
+  the locked limits, so the lock check ran and passed at both levels.
 
 The hand-off views are built by `make handoff` after `make signoff` (the
 integration notes list them).
@@ -96,6 +122,7 @@ beside the locked limits, with an empty `build/`:
 |---|---|
 | 1.0 | `git checkout 1839c00 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
+| 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
 
 At head the frozen sources still build release 1.0's cluster layout
 (`make cluster-final`), because the ECO starts from its routed database, but
