@@ -80,7 +80,7 @@ drawn again, since the layouts are unchanged.
 
 A dry run of CI from a clean clone of the same commit, with an empty HOME
 and four threads, passed all 7 steps in 928 s, the new white-box step in
-26 s.
+26 s. A second dry run, of commit de76e38, which adds only this record and documents, passed all 7 steps in 870 s.
 
 Comparison with release 1.1
 ---------------------------
