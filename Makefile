@@ -8,7 +8,6 @@ SHELL := /bin/bash
 -include flow/graph_cluster/cluster.mk
 -include tb/tb.mk
 -include formal/model.mk
--include eco/eco.mk
 -include scripts/checks.mk
 
 help:
@@ -25,22 +24,19 @@ bumps: cluster-power-sources
 .PHONY: bumps
 
 # Every level from RTL to GDS, each level's sign-off, then the project's own
-# checks of what sign-off does not measure. The patched sources come first,
-# since the tile's bench is the ECO's. The tile goes first, because the
-# top's sign-off needs the tile's passing run on the same GDS. The cluster
-# is release 1.0's layout, rebuilt from the frozen sources, and then the ECO
-# of release 1.1 on it. The own checks run even after a level fails, and the
-# target fails unless both levels give SIGNOFF PASS.
+# checks of what sign-off does not measure. The tile goes first, because the
+# top's sign-off needs the tile's passing run on the same GDS. The own checks
+# run even after a level fails, and the target fails unless both levels give
+# SIGNOFF PASS.
 # SIGNOFF_FLAGS=--release applies the release bars as well.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS = dae_tile graph_cluster_eco
+SIGNOFF_LEVELS = dae_tile graph_cluster
 signoff:
-	$(MAKE) eco-src
 	$(MAKE) final BLOCK=dae_tile NUM_THREADS=$(SIGNOFF_THREADS)
 	-signoff run signoff/dae_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) cluster-final eco NUM_THREADS=$(SIGNOFF_THREADS)
-	-signoff run signoff/graph_cluster_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) cluster-final cluster-views NUM_THREADS=$(SIGNOFF_THREADS)
+	-signoff run signoff/graph_cluster.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) signoff-verdicts
 

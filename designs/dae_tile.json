@@ -30,16 +30,16 @@
   "bench": {
     "top": "graph_cluster_tb",
     "files": [
-      "build/eco/src/rtl/common/reset_sync.sv",
-      "build/eco/src/rtl/spine/spine_req_fifo.sv",
-      "build/eco/src/rtl/spine/spine_allocator.sv",
-      "build/eco/src/rtl/spine/spine_response.sv",
-      "build/eco/src/rtl/spine/spine_config.sv",
-      "build/eco/src/rtl/spine/spine_dispenser.sv",
-      "build/eco/src/rtl/spine/spine_completion.sv",
-      "build/eco/src/rtl/spine/spine_pt_stage.sv",
-      "build/eco/src/rtl/spine/cluster_spine.sv",
-      "build/eco/src/rtl/graph_cluster.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/spine/spine_req_fifo.sv",
+      "rtl/spine/spine_allocator.sv",
+      "rtl/spine/spine_response.sv",
+      "rtl/spine/spine_config.sv",
+      "rtl/spine/spine_dispenser.sv",
+      "rtl/spine/spine_completion.sv",
+      "rtl/spine/spine_pt_stage.sv",
+      "rtl/spine/cluster_spine.sv",
+      "rtl/graph_cluster.sv",
       "model/graph_model_pkg.sv",
       "tb/bench_pkg.sv",
       "tb/graph_setup_pkg.sv",

@@ -1,10 +1,9 @@
 # Project checks beyond sign-off
 
 LEVEL ?= dae_tile
-CHECK_LEVELS = dae_tile graph_cluster_eco
+CHECK_LEVELS = dae_tile graph_cluster
 TILE_LEVEL = dae_tile
-# the cluster that is delivered: release 1.0's layout after the ECO
-CLUSTER_LEVEL = graph_cluster_eco
+CLUSTER_LEVEL = graph_cluster
 CHECKS_THREADS ?= 4
 CHECKS_DIR ?= build/checks
 
@@ -50,8 +49,7 @@ RING_LOAD_RUN = workload_ring
 # so the tile's runs go first.
 power_ratio_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro $(TILE_LEVEL)=$(CHECKS_DIR)/power/$(TILE_LEVEL))
 
-# The bench runs the spine of the ECO's patched copy at both levels.
-power-ratio: eco-src
+power-ratio:
 	$(check_level)
 	python3 scripts/power_ratio.py --level $(LEVEL) --config signoff/$(LEVEL).toml \
 	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
@@ -94,7 +92,7 @@ IR_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 
 ir-maps:
 	$(check_level)
-	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(patsubst %_eco,%,$(LEVEL)).limits.toml \
+	python3 scripts/ir_map.py --level $(LEVEL) --ir-dir $(IR_SIGNOFF_DIR)/ir --limits signoff/$(LEVEL).limits.toml \
 	  --liberty $(firstword $(SLOW_LIB_FILES)) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)
 
 # placed cells of the whole cluster against the plan
@@ -156,3 +154,16 @@ ir-hotspots:
 	  --def $(IR_HOTSPOT_DEF) $(ir_hotspot_macros) --liberty $(firstword $(SLOW_LIB_FILES)) \
 	  --bin $(IR_HOTSPOT_BIN) --count $(IR_HOTSPOT_COUNT) --nets $(IR_NETS) --out $(CHECKS_DIR)/ir/$(LEVEL)/hotspots.rst
 .PHONY: ir-hotspots
+
+# Compare a level's views with a build of it from another commit, given as
+# TILE_REFERENCE or CLUSTER_REFERENCE (that build's dae_tile or graph_cluster folder)
+TILE_REFERENCE ?=
+tile-compare:
+	@[ -n "$(TILE_REFERENCE)" ] || { echo "tile-compare: FAILED: set TILE_REFERENCE to a dae_tile build folder"; exit 1; }
+	python3 scripts/compare_block.py --block dae_tile --reference $(TILE_REFERENCE) --build build/dae_tile
+
+CLUSTER_REFERENCE ?=
+cluster-compare:
+	@[ -n "$(CLUSTER_REFERENCE)" ] || { echo "cluster-compare: FAILED: set CLUSTER_REFERENCE to a graph_cluster build folder"; exit 1; }
+	python3 scripts/compare_block.py --block graph_cluster --reference $(CLUSTER_REFERENCE) --build build/$(CLUSTER_LEVEL)
+.PHONY: tile-compare cluster-compare

@@ -25,11 +25,8 @@ step() {
   fi
 }
 
-# write the patched sources of the ECO
-step eco_src make eco-src
-
 # run the bench, design and lock checks with mutants and coverage
-step bench signoff run signoff/graph_cluster_eco.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/ci/signoff-bench
+step bench signoff run signoff/graph_cluster.toml --only lock,design,bench,mutants,coverage -j "$threads" --out build/ci/signoff-bench
 
 # run the white-box checks in the four-state simulator, and see each fail on its broken copy
 step white_box bash -c 'make sim SIMULATORS=four TB_BUILD=build/ci/tb && make white-box-breaks'
@@ -37,12 +34,12 @@ step white_box bash -c 'make sim SIMULATORS=four TB_BUILD=build/ci/tb && make wh
 # place the tile and prove its netlist
 step tile_flow bash .ci/flow.sh
 
-# synthesize the top after the ECO for its early check
-step cluster_netlist make eco-early-netlist
+# synthesize the top for its early check
+step cluster_netlist make cluster-early-netlist
 
 # hold the constraints of each level to the limits
 step early_tile signoff run signoff/dae_tile.toml --early build/dae_tile/ci/placed.def -j "$threads" --out build/ci/signoff-early-tile
-step early_cluster signoff run signoff/graph_cluster_eco.toml --early build/graph_cluster_eco/ci/synth.v -j "$threads" --out build/ci/signoff-early-cluster
+step early_cluster signoff run signoff/graph_cluster.toml --early build/graph_cluster/ci/synth.v -j "$threads" --out build/ci/signoff-early-cluster
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

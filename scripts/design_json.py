@@ -29,7 +29,7 @@ common = {
     "lineage": {"kind": "own", "documents": []},
 }
 
-# the cluster, as release 1.0 and the ECO share it
+# the cluster, with the tile as a hardened partition
 cluster = {
     "top": "graph_cluster",
     "files": cluster_files,
@@ -48,26 +48,13 @@ cluster = {
     "macros": ["dae_tile"],
 }
 
-# The ECO's patched copy, which make eco-src writes. The hardened tile
-# keeps its frozen sources.
-eco_src = "build/eco/src"
-eco_cluster_files = [path if path in tile_files else f"{eco_src}/{path}" for path in cluster_files]
-eco_rest_of_rtl = [f"{eco_src}/{path}" for path in rest_of_rtl]
-
-# describe the cluster after the ECO
-cluster_eco = {
-    **cluster,
-    "files": eco_cluster_files,
-}
-
-# The tile is tested where it stands in the cluster of the ECO, whose
-# spine comes from the patched copy.
+# The tile is tested where it stands in the cluster.
 tile = {
     "top": "dae_tile",
     "files": tile_files,
     "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
-    "bench": {"top": "graph_cluster_tb", "files": eco_rest_of_rtl + bench_files, "inc": [], "data": [],
+    "bench": {"top": "graph_cluster_tb", "files": rest_of_rtl + bench_files, "inc": [], "data": [],
               "seconds": 40, "instance": "dut.u_tile0", "plusargs": bench_runs},
     "flow": {"config": "flow/dae_tile/config.mk",
              "sdc": ["constraints/dae_tile/dae_tile.sdc"]},
@@ -78,7 +65,7 @@ tile = {
 # write or compare
 check = "--check" in sys.argv
 stale = 0
-for name, design in (("graph_cluster_eco", cluster_eco), ("dae_tile", tile)):
+for name, design in (("graph_cluster", cluster), ("dae_tile", tile)):
     path = root / "designs" / f"{name}.json"
     text = json.dumps(design, indent=2) + "\n"
     if check:

@@ -18,17 +18,15 @@ take() {
   echo "handoff: $level: $name"
 }
 
-# The cluster is handed over as laid out after the ECO of release 1.1.
-for source in dae_tile graph_cluster_eco; do
-  level=${source%_eco}
-  signed=build/signoff/$source
+for level in dae_tile graph_cluster; do
+  signed=build/signoff/$level
 
   # layout, abstract, netlist and timing views from the flow
   for ext in gds lef v def; do
-    take "$level" "build/$source/5_final.$ext" "$level.$ext"
+    take "$level" "build/$level/5_final.$ext" "$level.$ext"
   done
   for corner in slow typical fast; do
-    take "$level" "build/$source/views/${level}_$corner.lib"
+    take "$level" "build/$level/views/${level}_$corner.lib"
   done
 
   # parasitics and constraints of each corner and mode from the sign-off run
@@ -42,11 +40,11 @@ for source in dae_tile graph_cluster_eco; do
 
   # activity of the virus and sustained runs, as Tcl and as SAIF, and the IR maps
   for run in virus workload workload_ring; do
-    take "$level" "build/checks/power/$source/$run/activity/activity.tcl" "${level}_${run}_activity.tcl"
-    take "$level" "build/checks/activity/$source/$run.saif" "${level}_${run}_activity.saif"
+    take "$level" "build/checks/power/$level/$run/activity/activity.tcl" "${level}_${run}_activity.tcl"
+    take "$level" "build/checks/activity/$level/$run.saif" "${level}_${run}_activity.saif"
   done
   for net in VDD VSS; do
-    take "$level" "build/checks/ir/$source/$net.png" "${level}_ir_$net.png"
+    take "$level" "build/checks/ir/$level/$net.png" "${level}_ir_$net.png"
   done
 done
 echo "handoff: views in $out"

@@ -48,11 +48,8 @@ UNITS = {
     ],
 }
 
-# The cluster after the ECO adds the cells of the waiting counters' new inputs
-UNITS["graph_cluster_eco"] = UNITS["graph_cluster"] + [("request-loop ECO cells", ["eco_"])]
-
 # Generate blocks whose index tells units apart, so register groups keep it
-KEPT_INDICES = {"dae_tile": ("g_lane",), "graph_cluster": (), "graph_cluster_eco": ()}
+KEPT_INDICES = {"dae_tile": ("g_lane",), "graph_cluster": ()}
 
 
 def say(text):

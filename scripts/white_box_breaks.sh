@@ -8,20 +8,17 @@ cd "$(dirname "$0")/.."
 # minutes for the two-state build, so it is the default here.
 simulators="${SIMULATORS:-four}"
 work=build/white_box_breaks
-source_dir=build/eco/src
 failed=0
 
-# write release 1.1's patched sources
-make --no-print-directory eco-src > /dev/null || { echo "breaks: make eco-src failed"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work"
 
-# Copy the patched sources to $work/$1 and point its file lists at the copy
+# Copy the sources to $work/$1 and point its file lists at the copy
 copy_sources() {
     local copy="$work/$1"
     mkdir -p "$copy"
-    cp -r "$source_dir/rtl" "$copy/"
-    sed -i -E "s#^$source_dir/rtl/#$copy/rtl/#" "$copy"/rtl/*.f
+    cp -r rtl "$copy/"
+    sed -i -E "s#^rtl/#$copy/rtl/#" "$copy"/rtl/*.f
 }
 
 # Run one test on a copy: $1 copy, $2 test. The log name follows make sim.
@@ -52,7 +49,7 @@ break_copy() {
     local name=$1 check=$2 test=$3 file=$4 edit=$5
     copy_sources "$name"
     sed -i -E "$edit" "$work/$name/rtl/$file"
-    if cmp -s "$source_dir/rtl/$file" "$work/$name/rtl/$file"; then
+    if cmp -s "rtl/$file" "$work/$name/rtl/$file"; then
         echo "breaks: $name: the edit changed nothing in $file"
         failed=$((failed + 1))
         return

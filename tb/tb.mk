@@ -4,9 +4,7 @@
 
 TB_TOP := graph_cluster_tb
 TB_BUILD := build/tb
-# release 1.1's cluster, from the ECO's patched copy of the sources
-TB_ECO_RTL_LIST := build/eco/src/rtl/graph_cluster.f
-TB_RTL_LIST ?= $(TB_ECO_RTL_LIST)
+TB_RTL_LIST ?= rtl/graph_cluster.f
 TB_BENCH_LIST ?= tb/bench.f
 TB_RUN_LIST := tb/runs.f
 TEST ?=
@@ -26,14 +24,9 @@ $(TB_BUILD)/two_state/bench: $(TB_BUILD)/files.f $(TB_SOURCES) $(SIM_CELL_MODELS
 	@echo "sim: building the two-state bench"
 	@$(call sim_two_state_build,$(TB_BUILD)/files.f,$(TB_BUILD)/two_state)
 
-# Write the patched copy first, since the file lists are read as make starts
-sim:
-	$(if $(filter $(TB_ECO_RTL_LIST),$(TB_RTL_LIST)),@$(MAKE) --no-print-directory eco-src)
-	@$(MAKE) --no-print-directory sim-runs
-
 # Runs are the lines of tb/runs.f, or those whose test is $(TEST), or else
 # +test=$(TEST) alone. A run is named after its plusargs.
-sim-runs: $(TB_BUILD)/files.f $(if $(filter two,$(SIMULATORS)),$(TB_BUILD)/two_state/bench)
+sim: $(TB_BUILD)/files.f $(if $(filter two,$(SIMULATORS)),$(TB_BUILD)/two_state/bench)
 	@mkdir -p $(TB_BUILD)/logs; \
 	runs=$$(sed -e 's:#.*::' -e '/^\s*$$/d' $(TB_RUN_LIST)); \
 	if [ -n "$(TEST)" ]; then \
@@ -68,4 +61,4 @@ sim-runs: $(TB_BUILD)/files.f $(if $(filter two,$(SIMULATORS)),$(TB_BUILD)/two_s
 white-box-breaks:
 	@bash scripts/white_box_breaks.sh
 
-.PHONY: sim sim-runs white-box-breaks
+.PHONY: sim white-box-breaks

@@ -13,7 +13,6 @@ FLOW_COMMON = flow/common
 BLOCK_DIR = flow/graph_cluster
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
 STAMP = $(FLOW_COMMON)/stamp.sh
-ECO_START_DIR =
 RTL_FILES = $(shell sed -e 's:#.*::' -e 's://.*::' $(RTL_FILELIST) 2>/dev/null)
 TILE_HOT_FILE = $(BUILD_DIR)/tile_hot.tcl
 
@@ -30,7 +29,7 @@ FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_
   SCAN_RING_CHAINS SCAN_MAX_LENGTH RING_CLOCK_PORT PLACE_DENSITY MAX_ROW_UTILIZATION SETUP_WNS_TARGET \
   CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER HOLD_MARGIN \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TOP_SUPPLY_LAYER ROUTE_LAYER_ADJUSTMENT ROUTE_SEED
-export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE ECO_START_DIR
+export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE
 FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
 # Inputs of each stage beside the stage before it
@@ -113,18 +112,8 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/place_global.stamp flow_always
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
 	$(call pnr_stage,cts,$(CTS_INPUTS),$(BUILD_DIR)/3_cts.odb,run_cts.tcl)
 
-# In an ECO's folder the route stage is the ECO script, which starts from
-# the routed layout in ECO_START_DIR.
-ifeq ($(ECO_START_DIR),)
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,run_route.tcl)
-else
-ECO_ROUTE_INPUTS = $(ECO_START_DIR)/route.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_eco.tcl
-$(BUILD_DIR)/route.stamp: flow_always
-	@mkdir -p $(BUILD_DIR)
-	@[ -f $(ECO_START_DIR)/scan_chains.txt ] && cp $(ECO_START_DIR)/scan_chains.txt $(BUILD_DIR)/scan_chains.txt
-	$(call pnr_stage,route,$(ECO_ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,run_eco.tcl)
-endif
 
 # Database, DEF, netlist, parasitics and GDS with the tiles merged in
 FINAL_OUTPUTS = $(foreach ext,odb def v spef gds,$(BUILD_DIR)/5_final.$(ext))
@@ -145,9 +134,8 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/floorplan.stamp $(BLOCK_DIR)/power
 # about 47 um, while the hop that left a scan input at the far end of an
 # output net was 75 um.
 SCAN_HOP_LIMIT = 60
-# In an ECO's folder it checks the routed layout, before fill.
-check: $(if $(ECO_START_DIR),$(BUILD_DIR)/route.stamp,$(BUILD_DIR)/place.stamp)
-	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) CHECK_STAGE=$(if $(ECO_START_DIR),4_route,2_place) $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
+check: $(BUILD_DIR)/place.stamp
+	SCAN_HOP_LIMIT=$(SCAN_HOP_LIMIT) CHECK_STAGE=2_place $(call pnr_command,scripts/cluster_floorplan_check.tcl,$(BUILD_DIR)/logs/floorplan_check.log)
 
 # Driver, loads, routed length and slow-corner slews of the nets named in
 # NET_REPORT_NETS, on the final layout

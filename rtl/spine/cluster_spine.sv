@@ -44,7 +44,6 @@ module cluster_spine
   logic                                 core_rst_n;
   logic                                 ring_sync_rst_n;
   logic                                 tile_credit_enable;
-  logic [TILES-1:0]                     fifo_arrived;
   logic [TILES-1:0][TILE_REQ_WIDTH-4:0] fifo_head;
   logic [TILES-1:0]                     fifo_pop;
   logic                                 completion_request;
@@ -111,7 +110,6 @@ module cluster_spine
       .req_flit(tile_req_flit[t]),
       .req_credit(tile_req_credit[t]),
       .pop(fifo_pop[t]),
-      .arrived(fifo_arrived[t]),
       .head(fifo_head[t])
     );
   end
@@ -121,7 +119,7 @@ module cluster_spine
     .clk(clk),
     .rst_n(core_rst_n),
     .port_rst_n(core_sync_rst_n),
-    .tile_arrived(fifo_arrived),
+    .tile_request(tile_req_valid),
     .tile_head(fifo_head),
     .tile_pop(fifo_pop),
     .completion_request(completion_request),

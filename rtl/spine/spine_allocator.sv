@@ -6,7 +6,7 @@ module spine_allocator
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 port_rst_n,
-  input  logic [TILES-1:0]                     tile_arrived,
+  input  logic [TILES-1:0]                     tile_request,
   input  logic [TILES-1:0][TILE_REQ_WIDTH-4:0] tile_head,
   output logic [TILES-1:0]                     tile_pop,
   input  logic                                 completion_request,
@@ -63,13 +63,15 @@ module spine_allocator
   end
 
   // Count the requests that each FIFO holds and that are not granted yet.
-  // The FIFO's capture flag is registered, so the grant path starts here.
+  // A request counts from the edge that writes it into the FIFO, taken from
+  // the tile's registered valid, so that the credit loop is as long as the
+  // FIFO is deep. The grant path still starts at this register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
-        waiting[t] <= waiting[t] + WAITING_BITS'(tile_arrived[t]) - WAITING_BITS'(granted_tile[t]);
+        waiting[t] <= waiting[t] + WAITING_BITS'(tile_request[t]) - WAITING_BITS'(granted_tile[t]);
       end
     end
   end

@@ -11,7 +11,6 @@ module spine_req_fifo
   input  logic [TILE_REQ_WIDTH-1:0] req_flit,
   output logic                      req_credit,
   input  logic                      pop,
-  output logic                      arrived,
   output logic [TILE_REQ_WIDTH-4:0] head
 );
 
@@ -44,7 +43,6 @@ module spine_req_fifo
   // occupancy
   assign occupied = count + COUNT_BITS'(captured);
   assign full = occupied == COUNT_BITS'(DEPTH);
-  assign arrived = captured;
 
   // The free slot loads the tile's request pins in every cycle, so the flit
   // meets only wire on its way in. The captured flag marks it valid one cycle

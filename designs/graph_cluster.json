@@ -3,7 +3,7 @@
   "files": [
     "rtl/common/cluster_pkg.sv",
     "rtl/common/clock_gate.sv",
-    "build/eco/src/rtl/common/reset_sync.sv",
+    "rtl/common/reset_sync.sv",
     "rtl/tile/tile_pkg.sv",
     "rtl/tile/reduce_unit.sv",
     "rtl/tile/tile_register.sv",
@@ -15,15 +15,15 @@
     "rtl/tile/access_unit.sv",
     "rtl/tile/request_arbiter.sv",
     "rtl/tile/dae_tile.sv",
-    "build/eco/src/rtl/spine/spine_req_fifo.sv",
-    "build/eco/src/rtl/spine/spine_allocator.sv",
-    "build/eco/src/rtl/spine/spine_response.sv",
-    "build/eco/src/rtl/spine/spine_config.sv",
-    "build/eco/src/rtl/spine/spine_dispenser.sv",
-    "build/eco/src/rtl/spine/spine_completion.sv",
-    "build/eco/src/rtl/spine/spine_pt_stage.sv",
-    "build/eco/src/rtl/spine/cluster_spine.sv",
-    "build/eco/src/rtl/graph_cluster.sv"
+    "rtl/spine/spine_req_fifo.sv",
+    "rtl/spine/spine_allocator.sv",
+    "rtl/spine/spine_response.sv",
+    "rtl/spine/spine_config.sv",
+    "rtl/spine/spine_dispenser.sv",
+    "rtl/spine/spine_completion.sv",
+    "rtl/spine/spine_pt_stage.sv",
+    "rtl/spine/cluster_spine.sv",
+    "rtl/graph_cluster.sv"
   ],
   "clocks": [
     {

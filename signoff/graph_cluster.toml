@@ -1,7 +1,7 @@
-# graph_cluster sign-off configuration after the request-loop ECO
+# graph_cluster sign-off configuration
 
 include = ["signoff/graph_cluster.limits.toml", "signoff/graph_cluster.bumps.toml"]
-design = "designs/graph_cluster_eco.json"
+design = "designs/graph_cluster.json"
 patience = 3
 
 [vars]
@@ -11,9 +11,9 @@ power_run = "virus"
 power_plusargs = ""
 
 [files]
-synth = "build/graph_cluster_eco/synth/graph_cluster.v"
-def = "build/graph_cluster_eco/5_final.def"
-gds = "build/graph_cluster_eco/5_final.gds"
+synth = "build/graph_cluster/synth/graph_cluster.v"
+def = "build/graph_cluster/5_final.def"
+gds = "build/graph_cluster/5_final.gds"
 
 # the hardened tile, placed eight times
 [[macro]]
@@ -85,12 +85,6 @@ reason = "asynchronous ring reset, both edges synchronized by two plain flops on
 workload = "test=$power_run $power_plusargs"
 from_ns = "${power_run}_window_start_ns"
 to_ns = "${power_run}_window_end_ns"
-
-# The ECO starts from release 1.0's routed layout, rebuilt by make from the
-# frozen sources, and keeps its placement, clock tree, pins and outline.
-[frozen]
-start = "build/graph_cluster/5_final.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # A tile streaming alone takes one GATHER in every cycle
 [[goal]]
