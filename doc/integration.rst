@@ -12,10 +12,8 @@ Views
 
 ``make signoff`` builds both levels from a clean checkout and signs them off,
 and ``make handoff`` then collects every view under ``build/handoff/LEVEL``.
-Nothing that is built is committed. The cluster of release 1.1 is release
-1.0's routed layout after the request-loop ECO (the plan, RTL freeze), built
-in ``build/graph_cluster_eco`` and handed over as ``graph_cluster``. The tile
-is unchanged from release 1.0.
+Nothing that is built is committed. Both levels are laid out from the RTL,
+which holds release 1.1's request-loop change (the plan, RTL freeze).
 
 .. list-table::
    :header-rows: 1

@@ -301,9 +301,11 @@ workload's power on the same netlist, at each level.
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README. Later
-changes to it go through an ECO: a patch in ``eco/`` applied to a copy, a
-script on the frozen database and a sign-off configuration of its own.
+The RTL is frozen from the commit that declares it in the README. A change
+within a release goes through an ECO: a patch applied to a copy, a script on
+the frozen database and a sign-off configuration of its own. A new release
+may fold the change into the RTL and lay both levels out again, as release
+1.2 does with the request-loop change below.
 
 Release 1.1 request-loop ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,11 +339,11 @@ ways:
 The shorter loop is the fix: it removes the cycle at its cause and leaves the
 FIFO, the tile and the floorplan as they are. The ECO touches only the spine.
 The tile's netlist, layout and views are those of release 1.0, since its
-credit counter (3 bits) already holds every credit. ``eco/`` holds the RTL
-patch, the testbench in ``tb/`` is release 1.1's, ``flow/graph_cluster/run_eco.tcl`` edits
-release 1.0's routed layout, and the configuration of the cluster after the
-ECO adds a frozen table (placement, clock tree, pins and outline kept) and
-the lone-tile rate as a goal.
+credit counter (3 bits) already holds every credit. In release 1.1 the RTL
+patch was applied to a copy of the frozen sources and a layout script edited
+release 1.0's routed cluster, whose configuration held the start layout
+frozen. From release 1.2 the change stands in the RTL, the cluster is laid
+out again from it, and its configuration keeps the lone-tile rate as a goal.
 
 The outlines follow from the frozen RTL and the specification's 58%
 utilization. The tile holds 3,578.7 um2 of cells after the scan swap and

@@ -77,19 +77,22 @@ set_propagated_clock [all_clocks]
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 
-# Judge setup at the slow corner and hold at both, register to register
+# Judge setup at the slow corner and hold at both, register to register,
+# against the release's margins in ps
+set margin(max) $::env(FLAT_SETUP_MIN_PS)
+set margin(min) $::env(FLAT_HOLD_MIN_PS)
 foreach {check corner} {max slow min slow min fast} {
     set slack [sta::worst_slack -$check -scene $corner]
     set tns [sta::total_negative_slack -$check -scene $corner]
     set name [expr {$check eq "max" ? "setup" : "hold"}]
-    set ok [expr {$slack >= 0}]
+    set ok [expr {$slack >= $margin($check)}]
     if {$ok} {
         incr passed
     } else {
         incr failed
     }
-    flat_progress [format "mode %s: %s at %s, worst slack %.1f ps, total %.1f ps: %s" $mode $name $corner \
-        $slack $tns [expr {$ok ? "ok" : "FAILED"}]]
+    flat_progress [format "mode %s: %s at %s, worst slack %.1f ps (at least %s), total %.1f ps: %s" $mode $name $corner \
+        $slack $margin($check) $tns [expr {$ok ? "ok" : "FAILED"}]]
     report_checks -scenes $corner -path_delay $check -group_path_count 10 -digits 1 \
         > $out/${mode}_${corner}_${name}.txt
 }

@@ -57,3 +57,13 @@ reason = "a tile accepts a response by its tag alone; the spine has already deco
 workload = "test=$power_run $power_plusargs"
 from_ns = "${power_run}_window_start_ns"
 to_ns = "${power_run}_window_end_ns"
+
+# Release 1.2 keeps the timing margins of release 1.1 while power is
+# recovered: setup at least +25 ps at SS and hold at least +5 ps at FF
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -90,3 +90,13 @@ to_ns = "${power_run}_window_end_ns"
 [[goal]]
 figure = "bench_lone_tile_gathers_per_kcycle"
 min = 1000
+
+# Release 1.2 keeps the timing margins of release 1.1 while power is
+# recovered: setup at least +25 ps at SS and hold at least +5 ps at FF
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

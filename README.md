@@ -12,18 +12,14 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.1.1, signed off.** One `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of commit e260196, beside the locked limits and with an
-empty `build/`, gives SIGNOFF PASS at `dae_tile` and at the cluster after the
-ECO (`graph_cluster_eco`) with the release bars, passes all 19 of the
-project's own checks, and ends with status 0. `signoff/pending` holds no row.
-Release 1.1.1 changes no layout, netlist or constraint of release 1.1. Its
-netlists, layouts and views equal release 1.1's at both levels. It makes
-`tb/` the bench that release 1.1 runs, catches the ECO draw's last new
-survivor, keeps the invariants behind the tile's four remaining survivors as
-white-box checks, and runs the protocol models on release 1.1. Release 1.1
-is release 1.0 with a functional ECO of the spine, which lets a tile that
-streams alone issue one gather a cycle (review case N7).
+**Status: release 1.1.1 is the last signed-off release** (commit e260196).
+The main line now holds the work toward release 1.2, a power recovery of
+the sustained workload at both levels. The request-loop change of release
+1.1 now stands in the RTL, the cluster is laid out again from it and signs
+off under its own level name (`graph_cluster`), and the ECO stage is gone.
+The laid-out baseline matches release 1.1 (tile +34.6 / +6.8 ps, 2.663 mW
+in the workload; flat timing +29.3 / +6.4 ps). No figure in the table
+below comes from the main line yet; the table is release 1.1.1's.
 
 ## Releases
 
@@ -75,7 +71,7 @@ reports behind them.
   find the release run's netlists, DEF, LEF, parasitics and Liberty views
   byte for byte equal to those of release 1.1's release run, and its GDS of
   the same geometry, at both levels (`runs/022_release_1_1_1.rst`).
-- The ECO of release 1.1 (`eco/`, `runs/016_request_loop_eco.rst`): the RTL
+- The ECO of release 1.1 (`runs/016_request_loop_eco.rst`, in that commit): the RTL
   patch makes the allocator count a tile's request from the edge that writes
   it into its FIFO, so the request credit loop is 6 cycles against 6 places.
   The layout script edits release 1.0's routed cluster (8 inverters and 8
@@ -124,11 +120,10 @@ beside the locked limits, with an empty `build/`:
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
 
-At head the frozen sources still build release 1.0's cluster layout
-(`make cluster-final`), because the ECO starts from its routed database, but
-no sign-off configuration describes that cluster any more. The bench in
-`tb/` is release 1.1's and fails on release 1.0's spine (the stall and virus
-runs).
+At head the cluster is laid out from the RTL, which holds release 1.1's
+request-loop change, so release 1.0's and 1.1's layouts are rebuilt only
+from their own commits. The bench in `tb/` is release 1.1's and fails on
+release 1.0's spine (the stall and virus runs).
 
 ## Use
 
@@ -142,18 +137,17 @@ outlive the checkout. The test command, which CI runs, is:
 
 | Command | What it does |
 |---|---|
-| `make sim` | the patched sources of release 1.1 (`make eco-src`), then every testbench run in the two-state and the four-state simulator, with the white-box checks |
-| `make white-box-breaks` | fails each white-box check of the bench once on a broken copy of release 1.1's sources, and passes the unbroken copy |
+| `make sim` | every testbench run in the two-state and the four-state simulator, with the white-box checks |
+| `make white-box-breaks` | fails each white-box check of the bench once on a broken copy of the sources, and passes the unbroken copy |
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
-| `make cluster-final cluster-views` | release 1.0's cluster from the frozen RTL to GDS, LEF and Liberty views |
-| `make eco` | the patched sources (`make eco-src`), their synthesis, the ECO on release 1.0's routed cluster, and its final stage and views in `build/graph_cluster_eco` |
+| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views |
 | `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
-| `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster after the ECO (`DIR` is its `graph_cluster_eco` build folder) |
-| `make signoff` | both levels from a clean checkout with the ECO, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
+| `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
+| `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs, the power of each unit, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
-| `make ci` | the patched sources; lock, design and bench checks with mutants and coverage of the cluster after the ECO; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
+| `make ci` | lock, design and bench checks with mutants and coverage of the cluster; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
 Each flow stage saves its database and runs again only when the content of
 its inputs or settings changes.
@@ -164,7 +158,6 @@ its inputs or settings changes.
 - `doc/interface.rst`: the specification at the ports and registers
 - `doc/integration.rst`: what the chip provides and receives
 - `doc/design_review.rst`: the review findings, their fixes and their tests
-- `eco/`: the RTL patch of release 1.1's ECO
 - `doc/models.rst`: the Murphi models, their decisions and counterexamples
 - `tb/README.rst`: the testbench runs and checks
 - `flow/dae_tile/README.rst`: the tile flow and its derived settings
