@@ -36,3 +36,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 035,8c418fe,graph_cluster_eco,sign-off --only lock/design/bench/mutants/coverage with --record (same bench),,,,,,,,022_release_1_1_1.rst (bench figures equal to the record; mutants 29 of 30 and 19 of 20; survivor 28 caught by config)
 036,e260196,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; 19 of 19 own checks; runs/signoff_dae_tile.txt)
 037,e260196,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)
+038,6b554cd,dae_tile,folded baseline: flow to GDS and sign-off slack (unchanged tile),34.6,0.0,6.8,0,,,22203,023_folded_baseline.rst (workload 2.663 mW; virus 5.401 mW)
+039,6b554cd,graph_cluster,folded baseline: cluster laid out again from the RTL and sign-off slack,62.2,0.0,9.7,0,,,24268,023_folded_baseline.rst (workload 27.42 mW; ring-loaded 33.62 mW; virus 61.13 mW; flat timing +29.3 / +6.4 ps)
