@@ -24,10 +24,11 @@ PLACE_SETTINGS = $(COMMON_SETTINGS) SET_RC_TCL SCAN_ENABLE SCAN_IN SCAN_OUT SCAN
   PLACE_DENSITY SETUP_WNS_TARGET SLVT_MAX_PCT CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 CTS_SETTINGS = $(PLACE_SETTINGS) FAST_LIB_FILES CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_MARGIN
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_LAYER_ADJUSTMENT PIN_EDGE_KEEPOUT_LAYERS PIN_EDGE_KEEPOUT_DEPTH
-FINAL_SETTINGS = $(ROUTE_SETTINGS) TYPICAL_LIB_FILES FILL_CELLS RCX_RULES KLAYOUT_TECH SC_GDS
+LEAKAGE_SETTINGS = $(ROUTE_SETTINGS) RCX_RULES LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH
+FINAL_SETTINGS = $(ROUTE_SETTINGS) TYPICAL_LIB_FILES FILL_CELLS RCX_RULES KLAYOUT_TECH SC_GDS FINAL_FROM_STAGE
 EQUIV_SETTINGS = $(COMMON_SETTINGS) RTL_FILELIST SCAN_ENABLE SCAN_OUT
 
-FLOW_VARIABLES = $(sort $(FINAL_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(EQUIV_SETTINGS))
+FLOW_VARIABLES = $(sort $(FINAL_SETTINGS) $(LEAKAGE_SETTINGS) $(SYNTH_SETTINGS) $(FLOORPLAN_SETTINGS) $(EQUIV_SETTINGS))
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS
 settings_of = $(foreach variable,$($(1)),$(variable)=$($(variable)))
 
@@ -43,7 +44,8 @@ PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMO
 PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/place_detail.tcl
 CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/final.tcl \
+LEAKAGE_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/leakage.tcl
+FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/final.tcl \
   $(FLOW_COMMON)/views.tcl $(FLOW_COMMON)/gds_merge.py
 EQUIV_INPUTS = $(BUILD_DIR)/place_global.stamp tools/equiv.sh $(RTL_FILELIST) $(RTL_FILES)
 
@@ -55,7 +57,7 @@ flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
   else exit 1; fi
 pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(FLOW_COMMON)/$(4),$(BUILD_DIR)/logs/$(1).log),$(5))
 
-.PHONY: synth floorplan place-global place cts route final equiv floorplan-check flow-ci flow-clean flow_always
+.PHONY: synth floorplan place-global place cts route leakage final equiv floorplan-check flow-ci flow-clean flow_always
 flow_always:
 
 synth: $(BUILD_DIR)/synth.stamp
@@ -64,6 +66,7 @@ place-global: $(BUILD_DIR)/place_global.stamp
 place: $(BUILD_DIR)/place.stamp
 cts: $(BUILD_DIR)/cts.stamp
 route: $(BUILD_DIR)/route.stamp
+leakage: $(BUILD_DIR)/leakage.stamp
 final: $(BUILD_DIR)/final.stamp
 equiv: $(BUILD_DIR)/equiv.stamp
 
@@ -85,10 +88,22 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,route.tcl,ROUTE_SETTINGS)
 
+# Leakage recovery moves cells with slack to the high threshold on the
+# routed layout, and the final stage then starts from it
+LEAKAGE_RECOVERY ?= 0
+LEAKAGE_SETUP_MARGIN = 35
+LEAKAGE_HOLD_FLOOR = 5
+LEAKAGE_BATCH = 200
+FINAL_FROM = $(if $(filter 1,$(LEAKAGE_RECOVERY)),leakage,route)
+FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
+
+$(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/route.stamp flow_always
+	$(call pnr_stage,leakage,$(LEAKAGE_INPUTS),$(BUILD_DIR)/4_leakage.odb,leakage.tcl,LEAKAGE_SETTINGS)
+
 # Database, DEF, netlist, parasitics, constraints, abstract, GDS and a timing view a corner
 FINAL_OUTPUTS = $(foreach ext,odb def v spef sdc lef gds,$(BUILD_DIR)/5_final.$(ext)) \
   $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).stamp flow_always
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(FLOW_COMMON)/final.tcl,$(BUILD_DIR)/logs/final.log) && \
 	  for corner in slow typical fast; do VIEW_CORNER=$$corner TILE_VIEWS=1 $(call pnr_command,$(FLOW_COMMON)/views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done && \
 	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \

@@ -4,9 +4,9 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
-# Open the routed layout
+# Open the routed layout, or its leakage recovery
 flow_read_platform
-flow_open_stage 4_route
+flow_open_stage $::env(FINAL_FROM_STAGE)
 flow_dont_use
 
 # Fill and connect

@@ -1,0 +1,214 @@
+# Leakage recovery stage
+
+source $::env(FLOW_COMMON)/setup.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/report.tcl
+
+# Open the routed layout at both corners
+flow_read_platform_corners
+flow_open_stage 4_route
+set ::clock_tree_built 1
+flow_read_constraints
+set_propagated_clock [all_clocks]
+flow_dont_use
+
+# Time the routed wires as the final stage extracts them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(BUILD_DIR)/reports/4_leakage.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
+set setup_margin $::env(LEAKAGE_SETUP_MARGIN)
+set hold_floor $::env(LEAKAGE_HOLD_FLOOR)
+set batch_size $::env(LEAKAGE_BATCH)
+set start_setup [sta::worst_slack -max]
+set start_hold [sta::worst_slack -min]
+flow_progress [format "leakage: before, setup %.1f ps, hold %.1f ps, margin %s ps, hold floor %s ps" \
+    $start_setup $start_hold $setup_margin $hold_floor]
+
+# Pins of every register and clock gate below a pin of the clock tree
+proc clock_sink_pins {driver} {
+    set pins {}
+    set pending [list $driver]
+    while {[llength $pending]} {
+        set pending [lassign $pending pin]
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set outputs [get_pins -of_objects [$load instance] -filter "direction == output"]
+            lappend pins {*}[get_pins -of_objects [$load instance]]
+            foreach output $outputs {
+                if {[llength [get_property $output clocks]]} { lappend pending $output }
+            }
+        }
+    }
+    return $pins
+}
+
+# Worst setup and hold slack of the paths through a cell, the drivers of
+# its inputs and the cells that it drives. A driver sees another load for
+# every path through it, and the timer carries the worst input slew of a
+# cell to its output, so a slower side input reaches the paths of its loads.
+proc cell_slacks {inst} {
+    set setup 1e30
+    set hold 1e30
+    set pins [get_pins -of_objects $inst]
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+            lappend pins {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+        }
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lappend pins {*}[get_pins -of_objects [$load instance] -filter "direction == output"]
+        }
+        lappend pins {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+    }
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend pins {*}[clock_sink_pins $driver]
+        }
+    }
+    foreach pin $pins {
+        set pin_setup [get_property $pin slack_max]
+        set pin_hold [get_property $pin slack_min]
+        if {$pin_setup ne "" && $pin_setup < $setup} { set setup $pin_setup }
+        if {$pin_hold ne "" && $pin_hold < $hold} { set hold $pin_hold }
+    }
+    return [list $setup $hold]
+}
+
+# List the cells that may move to the high threshold. A clock gate or a
+# flop of another threshold moves the clock of every register below the
+# tree cell that drives it, so their paths count for it as well. Tree
+# buffers and inverters are left alone, since the tree builder's skew
+# would move with them.
+set candidates {}
+set skipped [dict create clock 0 touched 0 tight 0 no_twin 0]
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} {
+        continue
+    }
+    set twin ${stem}R
+    set db_inst [[flow_block] findInst $name]
+    if {[$db_inst isDoNotTouch]} {
+        dict incr skipped touched
+        continue
+    }
+    set clock_cell 0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]] && ![string match ICG* $master]} { set clock_cell 1 }
+    }
+    if {$clock_cell} {
+        dict incr skipped clock
+        continue
+    }
+    set twin_master [[ord::get_db] findMaster $twin]
+    set old_master [$db_inst getMaster]
+    if {$twin_master eq "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0
+        || [$twin_master getWidth] != [$old_master getWidth] || [$twin_master getHeight] != [$old_master getHeight]} {
+        dict incr skipped no_twin
+        continue
+    }
+    lassign [cell_slacks $inst] setup hold
+    if {$setup < $setup_margin} {
+        dict incr skipped tight
+        continue
+    }
+    lappend candidates [list $setup $name $master $twin]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+flow_progress "leakage: [llength $candidates] cells of L or SL with setup slack above $setup_margin ps; left out\
+ [dict get $skipped clock] clock tree cells, [dict get $skipped touched] fixed cells, [dict get $skipped tight] cells below\
+ the margin, [dict get $skipped no_twin] cells without an R twin of the same size"
+
+# Swap a batch at a time, most slack first, and put back every cell whose
+# paths then fall below the margin or the hold floor. Putting one back can
+# only speed the paths of the others, so the loop ends.
+proc swap_batches {candidates batch_size setup_margin hold_floor} {
+    set swapped {}
+    set returned {}
+    for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+        set batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
+        foreach candidate $batch {
+            lassign $candidate slack name master twin
+            replace_cell [get_cells $name] $twin
+        }
+        set kept $batch
+        while {1} {
+            set failing {}
+            set passing {}
+            foreach candidate $kept {
+                lassign $candidate slack name master twin
+                lassign [cell_slacks [get_cells $name]] setup hold
+                if {$setup < $setup_margin || $hold < $hold_floor} {
+                    lappend failing $candidate
+                } else {
+                    lappend passing $candidate
+                }
+            }
+            if {[llength $failing] == 0} {
+                break
+            }
+            foreach candidate $failing {
+                lassign $candidate slack name master twin
+                replace_cell [get_cells $name] $master
+            }
+            lappend returned {*}$failing
+            set kept $passing
+        }
+        lappend swapped {*}$kept
+    }
+    return [list $swapped $returned]
+}
+
+lassign [swap_batches $candidates $batch_size $setup_margin $hold_floor] swapped returned
+flow_progress "leakage: [llength $swapped] cells moved in batches of $batch_size, [llength $returned] put back"
+
+# Check every moved cell and the whole block once more
+set report $::env(BUILD_DIR)/reports/4_leakage_cells.txt
+set channel [open $report w]
+puts $channel "cell\tfrom\tto\tsetup_ps\thold_ps"
+set counts [dict create L 0 SL 0]
+foreach candidate $swapped {
+    lassign $candidate slack name master twin
+    lassign [cell_slacks [get_cells $name]] setup hold
+    if {$setup < $setup_margin || $hold < $hold_floor} {
+        flow_fail [format "leakage: %s ends with setup %.1f ps and hold %.1f ps" $name $setup $hold]
+    }
+    regexp {_(L|SL)$} $master -> flavour
+    dict incr counts $flavour
+    puts $channel [format "%s\t%s\t%s\t%.1f\t%.1f" $name $master $twin $setup $hold]
+}
+close $channel
+set end_setup [sta::worst_slack -max]
+set end_hold [sta::worst_slack -min]
+flow_progress [format "leakage: moved %d cells to R (%d from L, %d from SL), setup %.1f ps, hold %.1f ps, list in %s" \
+    [llength $swapped] [dict get $counts L] [dict get $counts SL] $end_setup $end_hold $report]
+
+# The moves must not cost the block's worst paths, which run through no moved cell
+set worst $::env(BUILD_DIR)/reports/4_leakage_worst.txt
+report_checks -path_delay min_max -fields {slew cap fanout} -digits 1 > $worst
+if {$end_setup < $start_setup - 0.1 && $end_setup < $setup_margin} {
+    flow_fail [format "leakage: setup fell from %.1f to %.1f ps, see %s" $start_setup $end_setup $worst]
+}
+if {$end_hold < $hold_floor && $end_hold < $start_hold - 0.1} {
+    flow_fail [format "leakage: hold fell from %.1f to %.1f ps, see %s" $start_hold $end_hold $worst]
+}
+
+# Check, report and save
+check_constraints 4_leakage
+check_supplies 4_leakage
+report_stage 4_leakage
+flow_save_stage 4_leakage
