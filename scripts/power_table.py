@@ -15,6 +15,12 @@ TOLERANCE = 0.001
 PHYSICAL_CELLS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clkinv)")
 CLOCK_NETWORK = "clock network"
+CLOCK_TREE = "clock network: tree buffers and inverters"
+CLOCK_GATES = "clock network: clock gates"
+CLOCK_WIRE = "clock network: wire"
+CLOCK_PINS = "clock network: flop clock pins"
+CLOCK_PARTS = [CLOCK_TREE, CLOCK_GATES, CLOCK_WIRE, CLOCK_PINS]
+IDLE_TOGGLES = 0.01
 MACRO_WIRING = "buffers between ports and tile pins"
 LEAKAGE = "leakage of every cell"
 
@@ -100,7 +106,7 @@ def read_liberty(paths):
                     group = match[1] if match else ""
                     stack.append(group)
                     if group == "cell" and len(stack) == 2:
-                        cell = {"pins": {}, "clocks": set(), "stores": False, "gates": False}
+                        cell = {"pins": {}, "clocks": set(), "caps": {}, "stores": False, "gates": False}
                         cells[match[2]] = cell
                     elif group == "pin" and cell is not None and len(stack) == 3:
                         pin = match[2]
@@ -119,6 +125,8 @@ def read_liberty(paths):
                         continue
                     if match[1] == "direction" and pin is not None and len(stack) == 3:
                         cell["pins"][pin] = match[2].strip()
+                    elif match[1] == "capacitance" and pin is not None and len(stack) == 3:
+                        cell["caps"][pin] = float(match[2])
                     elif match[1] == "clock" and match[2].strip() == "true" and pin is not None:
                         cell["clocks"].add(pin)
                     elif match[1] == "clock_gating_integrated_cell":
@@ -285,13 +293,47 @@ def read_activity(folder):
     if not path.is_file():
         stop(f"no {path}")
     density = {}
+    duty = {}
     pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
     with open(path) as stream:
         for line in stream:
             match = pattern.match(line)
             if match:
                 density[match[1].replace("\\", "")] = float(match[2])
-    return density
+                duty[match[1].replace("\\", "")] = float(match[3])
+    if not density:
+        stop(f"{path} gives no pin activity")
+    return density, duty
+
+
+def read_spef(path):
+    """Wire capacitance of every net in pF, which the extraction gives
+    without the pins."""
+    if not path.is_file():
+        stop(f"no parasitics {path}")
+    names = {}
+    caps = {}
+    scale = None
+    section = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "*C_UNIT":
+                scale = float(words[1]) * {"PF": 1.0, "FF": 1e-3}[words[2].upper()]
+            elif words[0] == "*NAME_MAP":
+                section = "names"
+            elif words[0] == "*D_NET":
+                section = None
+                if scale is None:
+                    stop(f"{path}: a net comes before *C_UNIT")
+                caps[names.get(words[1], words[1]).replace("\\", "")] = float(words[2]) * scale
+            elif section == "names" and words[0].startswith("*") and len(words) == 2:
+                names[words[0]] = words[1]
+    if not caps:
+        stop(f"{path} holds no net")
+    return caps
 
 
 def find_clock_network(netlist, liberty):
@@ -520,9 +562,10 @@ def register_groups(level, netlist, liberty, units, clock_network, runs, names):
             continue
         gate, clock = clock_source(netlist, liberty, clock_network, name)
         key = (units[name], group_name(level, name))
-        group = groups.setdefault(key, {"flops": 0, "gates": set(), "clocks": set(),
+        group = groups.setdefault(key, {"flops": 0, "gates": set(), "clocks": set(), "gate_flops": Counter(),
                                         "open": Counter(), "toggles": Counter(), "dynamic": Counter()})
         group["flops"] += 1
+        group["gate_flops"][gate] += 1
         group["gates"].add("ungated" if gate == "ungated" else group_name(level, gate))
         group["clocks"].add(clock)
         outputs = [pin for pin, direction in library["pins"].items() if direction == "output" and pin in cell["pins"]]
@@ -536,6 +579,174 @@ def register_groups(level, netlist, liberty, units, clock_network, runs, names):
                 group["toggles"][run] += activity.get(f"{name}.{outputs[0]}", 0.0) / (root / 2)
             group["dynamic"][run] += rows[name][1] + rows[name][2]
     return groups
+
+
+def is_flop(liberty, cell):
+    library = liberty.get(cell["type"])
+    return bool(library and library["stores"] and not library["gates"])
+
+
+def clock_pin(liberty, cell):
+    pins = [pin for pin in liberty[cell["type"]]["clocks"] if pin in cell["pins"]]
+    return pins[0] if pins else None
+
+
+def flop_state(liberty, cell, name, duty):
+    """Share of the time that a flop's first output is high."""
+    outputs = sorted(pin for pin in cell["pins"] if liberty[cell["type"]]["pins"].get(pin) == "output")
+    return duty.get(f"{name}.{outputs[0]}", 0.5) if outputs else 0.5
+
+
+def clock_pin_energy(netlist, liberty, runs, names):
+    """Energy of a clock transition at each flop type and output state,
+    measured on the flops whose other pins do not toggle, whose whole
+    internal power is then the clock pin's."""
+    samples = defaultdict(list)
+    for run in names:
+        density, duty, rows = runs[run]["activity"], runs[run]["duty"], runs[run]["rows"]
+        for name, cell in netlist.cells.items():
+            if not is_flop(liberty, cell):
+                continue
+            pin = clock_pin(liberty, cell)
+            clock = density.get(f"{name}.{pin}", 0.0) if pin else 0.0
+            others = [density.get(f"{name}.{other}", 0.0) for other in cell["pins"] if other != pin]
+            if clock > 0 and not any(others):
+                state = round(flop_state(liberty, cell, name, duty))
+                samples[(cell["type"], state)].append(rows[name][1] / clock)
+    energy = {}
+    for (kind, state), values in samples.items():
+        energy.setdefault(kind, {})[state] = sorted(values)[len(values) // 2]
+    for states in energy.values():
+        for state in (0, 1):
+            states.setdefault(state, states[1 - state])
+
+    # Types without an idle flop take the median energy per fF of clock pin.
+    per_farad = []
+    for kind, states in energy.items():
+        pins = [pin for pin in liberty[kind]["clocks"] if pin in liberty[kind]["caps"]]
+        if pins and liberty[kind]["caps"][pins[0]] > 0:
+            per_farad.append((states[0] + states[1]) / 2 / liberty[kind]["caps"][pins[0]])
+    per_farad.sort()
+    return energy, (per_farad[len(per_farad) // 2] if per_farad else None), sum(map(len, samples.values()))
+
+
+def split_clock(netlist, liberty, clock_network, runs, names, wire_caps):
+    """Power of the clock network's parts, and the clock pin power of each flop."""
+    energy, per_farad, samples = clock_pin_energy(netlist, liberty, runs, names)
+    parts = {run: Counter() for run in names}
+    flop_pins = {run: {} for run in names}
+    pin_internal = Counter()
+    how = Counter()
+    clamped = Counter()
+    cut = Counter()
+
+    # internal power of each flop's clock pin
+    for name, cell in netlist.cells.items():
+        if not is_flop(liberty, cell):
+            continue
+        pin = clock_pin(liberty, cell)
+        if pin is None:
+            continue
+        kind = cell["type"]
+        if kind in energy:
+            states = energy[kind]
+            how["measured on idle flops of their type"] += 1
+        elif per_farad is not None and liberty[kind]["caps"].get(pin):
+            states = {0: per_farad * liberty[kind]["caps"][pin], 1: per_farad * liberty[kind]["caps"][pin]}
+            how["scaled by clock pin capacitance"] += 1
+        else:
+            stop(f"no idle flop gives the clock pin energy of {kind} ({name})")
+        for run in names:
+            internal = runs[run]["rows"][name][1]
+            high = flop_state(liberty, cell, name, runs[run]["duty"])
+            value = states[0] * (1 - high) + states[1] * high
+            part = value * runs[run]["activity"].get(f"{name}.{pin}", 0.0)
+            if part > internal:
+                clamped[run] += 1
+                cut[run] += part - internal
+                part = internal
+            flop_pins[run][name] = part
+            parts[run][CLOCK_PINS] += part
+            pin_internal[run] += part
+
+    # internal power of tree cells and gates, and the switching of their nets
+    # shared by capacitance between the wire and the pins that it drives
+    nets = 0
+    for name in clock_network:
+        cell = netlist.cells[name]
+        library = liberty[cell["type"]]
+        own = CLOCK_GATES if library["gates"] else CLOCK_TREE
+        outputs = [net for pin, net in cell["pins"].items() if library["pins"].get(pin) == "output" and net]
+        shares = Counter()
+        for net in outputs:
+            if net not in wire_caps:
+                stop(f"the parasitics hold no clock net {net} (driven by {name})")
+            shares[CLOCK_WIRE] += wire_caps[net]
+            for load, pin in netlist.loads.get(net, []):
+                load_cell = netlist.cells[load]
+                load_library = liberty.get(load_cell["type"])
+                if load_library is None or pin not in load_library["caps"]:
+                    stop(f"no Liberty capacitance for pin {pin} of {load_cell['type']} ({load}) on the clock net {net}")
+                if is_flop(liberty, load_cell):
+                    target = CLOCK_PINS
+                elif load_library["gates"]:
+                    target = CLOCK_GATES
+                else:
+                    target = CLOCK_TREE
+                shares[target] += load_library["caps"][pin] * 1e-3
+            nets += 1
+        total = sum(shares.values())
+        for run in names:
+            _, internal, switching, _, _ = runs[run]["rows"][name]
+            parts[run][own] += internal
+            for target, capacitance in shares.items():
+                parts[run][target] += switching * capacitance / total if total else 0.0
+            if not total:
+                parts[run][own] += switching
+
+    notes = [
+        f"{CLOCK_TREE}: internal power of the tree's buffers and inverters, and the switching of their clock nets "
+        "in the share of the tree cells' own input pins",
+        f"{CLOCK_GATES}: internal power of the clock gates, and the switching in the share of their clock input pins",
+        f"{CLOCK_WIRE}: switching of the {nets} clock nets in the share of their wire, from the parasitics' net "
+        "capacitance against the wire and pin capacitance",
+        f"{CLOCK_PINS}: the flops' clock pin share of that switching, and their clock pin internal power, "
+        f"the energy of a clock transition in each output state ({samples} idle flop samples) times its rate: "
+        + ", ".join(f"{number} flops {rule}" for rule, number in how.most_common()),
+    ]
+    for run in names:
+        if clamped[run]:
+            notes.append(f"{run}: {clamped[run]} flops' clock pin power was cut to their whole internal power, "
+                         f"{cut[run] * 1e3:.4f} mW in all")
+    return parts, flop_pins, pin_internal, notes
+
+
+def gate_shares(netlist, liberty, clock_network, runs, names, groups, level):
+    """How long each clock gate is open, from its output clock against its input clock."""
+    flops = Counter()
+    for (unit, group), data in groups.items():
+        for gate, count in data["gate_flops"].items():
+            flops[gate] += count
+    rows = []
+    for name in sorted(clock_network):
+        cell = netlist.cells[name]
+        library = liberty[cell["type"]]
+        if not library["gates"]:
+            continue
+        clock = clock_pin(liberty, cell)
+        output = [pin for pin in cell["pins"] if library["pins"].get(pin) == "output"]
+        enables = [pin for pin in cell["pins"] if library["pins"].get(pin) == "input" and pin != clock]
+        row = {"gate": name, "cell": cell["type"], "flops": flops[name]}
+        for run in names:
+            density, duty = runs[run]["activity"], runs[run]["duty"]
+            root = density.get(f"{name}.{clock}", 0.0)
+            row[f"open_{run}"] = density.get(f"{name}.{output[0]}", 0.0) / root if root and output else None
+            for pin in enables:
+                row[f"{pin}_high_{run}"] = duty.get(f"{name}.{pin}")
+            _, internal, switching, _, _ = runs[run]["rows"][name]
+            row[f"mw_{run}"] = (internal + switching) * 1e3
+        rows.append(row)
+    return rows
 
 
 def format_ratio(virus, workload):
@@ -559,6 +770,7 @@ def main():
     parser.add_argument("--virus", required=True, help="sign-off out folder of the virus's power run")
     parser.add_argument("--csv", required=True, help="the table as CSV")
     parser.add_argument("--groups", help="register groups with their clock and output activity, as CSV")
+    parser.add_argument("--spef", help="the parasitics that the runs read; default the workload run's own")
     arguments = parser.parse_args()
 
     # read the runs
@@ -568,8 +780,9 @@ def main():
         folder = Path(getattr(arguments, run))
         figures, bench_run, inputs = read_report(folder)
         rows = read_instances(folder)
+        density, duty = read_activity(folder)
         runs[run] = {"figures": figures, "bench": bench_run, "inputs": inputs, "rows": rows,
-                     "activity": read_activity(folder) if arguments.groups else {}}
+                     "activity": density, "duty": duty}
         say(f"{run}: {len(rows)} cells and {figures['power_mw']:.4f} mW on the bench run {bench_run}, from {folder}")
     if runs["workload"]["bench"] == runs["virus"]["bench"]:
         stop(f"both runs come from the bench run {runs['virus']['bench']}")
@@ -600,22 +813,44 @@ def main():
     # place every cell
     units, clock_network = place_cells(arguments.level, netlist, liberty, macros)
 
+    # split the clock network into its parts
+    spef = Path(arguments.spef) if arguments.spef else None
+    if spef is None:
+        found = sorted((Path(arguments.workload) / "parasitics").glob("*.spef"))
+        if len(found) != 1:
+            stop(f"the workload run holds {len(found)} parasitics files, give one with --spef")
+        spef = found[0]
+    say(f"reading the clock nets' wire capacitance from {spef}")
+    parts, flop_pins, pin_internal, clock_notes = split_clock(netlist, liberty, clock_network, runs, names, read_spef(spef))
+
     # add up the power
     cells = Counter(unit for unit in units.values() if unit and unit != "macro")
-    order = [unit for unit, _ in UNITS[arguments.level]] + [MACRO_WIRING] * (MACRO_WIRING in cells) + [CLOCK_NETWORK]
+    tree_cells = sum(1 for name in clock_network if not liberty[netlist.cells[name]["type"]]["gates"])
+    cells[CLOCK_TREE], cells[CLOCK_GATES] = tree_cells, cells.pop(CLOCK_NETWORK, 0) - tree_cells
+    order = [unit for unit, _ in UNITS[arguments.level]] + [MACRO_WIRING] * (MACRO_WIRING in cells) + CLOCK_PARTS
     dynamic = {run: Counter() for run in names}
     leakage = Counter()
     clock_leakage = Counter()
+    flavours = {run: Counter() for run in names}
+    enable_logic = set()
     for run in names:
-        for name, (_, internal, switching, leak, total) in runs[run]["rows"].items():
+        for name, (cell_type, internal, switching, leak, total) in runs[run]["rows"].items():
             unit = units[name]
             if unit is None and total != 0:
                 stop(f"{run}: the physical cell {name} draws {total} W")
+            if unit == CLOCK_NETWORK and name not in clock_network:
+                dynamic[run][CLOCK_GATES] += internal + switching
+                enable_logic.add(name)
+            elif unit is not None and unit != CLOCK_NETWORK:
+                dynamic[run][unit] += internal + switching - flop_pins[run].get(name, 0.0)
             if unit is not None:
-                dynamic[run][unit] += internal + switching
                 leakage[run] += leak
+                flavour = re.search(r"_(R|L|SL)$", cell_type)
+                flavours[run][flavour[1] if flavour else "other"] += leak
             if unit == CLOCK_NETWORK:
                 clock_leakage[run] += leak
+        for part in CLOCK_PARTS:
+            dynamic[run][part] += parts[run][part]
     macro_count = sum(1 for unit in units.values() if unit == "macro")
     macro_power = {run: runs[run]["figures"].get("macro_power_mw") or 0.0 for run in names}
     if macro_count and not all(macro_power.values()):
@@ -631,6 +866,10 @@ def main():
     totals = [sum(row[2 + index] for row in table) for index in range(len(names))]
     table.append(("total", sum(cells.values()) + macro_count, *totals))
 
+    if enable_logic:
+        clock_notes.append(f"{CLOCK_GATES}: also the {len(enable_logic)} cells of enable logic that drive only "
+                           "gates outside every unit")
+
     # check the sums against sign-off
     for index, run in enumerate(names):
         reported = runs[run]["figures"]["power_mw"]
@@ -640,10 +879,26 @@ def main():
             f"{error * 100:.3f}% apart (at most {TOLERANCE * 100:g}%): {verdict}")
         if error > TOLERANCE:
             stop(f"{run}: the table does not add up to the run's total")
+        # The clock cells' own power, leakage included, is sign-off's clock group.
         clock = runs[run]["figures"].get("clock_power_mw")
-        if clock is not None:
-            say(f"{run}: clock network {dynamic[run][CLOCK_NETWORK] * 1e3:.4f} mW dynamic and "
-                f"{clock_leakage[run] * 1e3:.4f} mW leakage, sign-off's clock group {clock:.4f} mW")
+        network = sum(parts[run][part] for part in CLOCK_PARTS) - pin_internal[run] + clock_leakage[run]
+        if clock is None:
+            stop(f"{run}: sign-off gives no clock group power")
+        error = abs(network * 1e3 - clock) / clock
+        verdict = "passed" if error <= TOLERANCE else "FAILED"
+        say(f"{run}: clock cells draw {network * 1e3:.4f} mW with their leakage and without the flops' clock pin "
+            f"internal power, sign-off's clock group {clock:.4f} mW, {error * 100:.3f}% apart: {verdict}")
+        if error > TOLERANCE:
+            stop(f"{run}: the clock network's parts do not add up to sign-off's clock group")
+    for note in clock_notes:
+        say(f"measured: {note}")
+
+    # leakage at the runs' corner, by threshold flavour
+    for run in names:
+        total = runs[run]["figures"]["power_mw"] * 1e-3
+        say(f"{run}: leakage {leakage[run] * 1e3:.4f} mW, {100 * leakage[run] / total:.2f}% of {total * 1e3:.4f} mW; "
+            + ", ".join(f"{flavour} {value * 1e3:.4f} mW ({100 * value / leakage[run]:.1f}%)"
+                        for flavour, value in sorted(flavours[run].items())))
 
     # write the table
     Path(arguments.csv).parent.mkdir(parents=True, exist_ok=True)
@@ -669,6 +924,54 @@ def main():
                                  *(f"{data['toggles'][run] / flops:.3f}" for run in names),
                                  *(f"{data['dynamic'][run] * 1e3:.5f}" for run in names)])
         say(f"wrote {arguments.groups}, {len(groups)} register groups")
+
+        # write how long each clock gate is open
+        folder = Path(arguments.csv).parent
+        gates = gate_shares(netlist, liberty, clock_network, runs, names, groups, arguments.level)
+        columns = sorted({key for row in gates for key in row}, key=lambda key: (key not in ("gate", "cell", "flops"), key))
+        with open(folder / "gates.csv", "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(columns)
+            for row in sorted(gates, key=lambda row: -row["flops"]):
+                writer.writerow([f"{row[key]:.4f}" if isinstance(row.get(key), float) else row.get(key, "") for key in columns])
+        say(f"wrote {folder / 'gates.csv'}, {len(gates)} clock gates")
+        for row in sorted(gates, key=lambda row: -row["flops"])[:10]:
+            say(f"gate {row['gate']} ({row['flops']} flops) open " + ", ".join(
+                f"{run} {row[f'open_{run}']:.3f}" if row[f"open_{run}"] is not None else f"{run} no clock" for run in names))
+
+        # write the groups that draw the most while idle
+        idle = [(key, data) for key, data in groups.items()
+                if data["toggles"]["workload"] / data["flops"] < IDLE_TOGGLES]
+        idle.sort(key=lambda item: -item[1]["dynamic"]["workload"])
+        with open(folder / "idle.csv", "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["unit", "group", "flops", "gated", "clock_open_workload", "toggles_workload",
+                             "workload_mw", "workload_uw_per_flop"])
+            for (unit, group), data in idle:
+                gated = "ungated" if data["gates"] == {"ungated"} else "gated" if "ungated" not in data["gates"] else "partly"
+                writer.writerow([unit, group, data["flops"], gated, f"{data['open']['workload'] / data['flops']:.3f}",
+                                 f"{data['toggles']['workload'] / data['flops']:.4f}",
+                                 f"{data['dynamic']['workload'] * 1e3:.5f}",
+                                 f"{data['dynamic']['workload'] * 1e6 / data['flops']:.3f}"])
+        say(f"wrote {folder / 'idle.csv'}, {len(idle)} groups whose outputs toggle in under "
+            f"{IDLE_TOGGLES:g} of the workload's clock cycles")
+        for (unit, group), data in idle[:10]:
+            gated = "ungated" if data["gates"] == {"ungated"} else "gated"
+            say(f"idle {group} ({unit}, {data['flops']} flops, {gated}, clock open "
+                f"{data['open']['workload'] / data['flops']:.3f}): {data['dynamic']['workload'] * 1e3:.4f} mW, "
+                f"{data['dynamic']['workload'] * 1e6 / data['flops']:.2f} uW a flop")
+
+    # write the leakage by threshold flavour
+    folder = Path(arguments.csv).parent
+    with open(folder / "leakage.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["run", "flavour", "leakage_mw", "share_of_leakage", "share_of_total"])
+        for run in names:
+            total = runs[run]["figures"]["power_mw"] * 1e-3
+            for flavour, value in sorted(flavours[run].items()):
+                writer.writerow([run, flavour, f"{value * 1e3:.5f}", f"{value / leakage[run]:.4f}", f"{value / total:.4f}"])
+            writer.writerow([run, "all", f"{leakage[run] * 1e3:.5f}", "1.0000", f"{leakage[run] / total:.4f}"])
+    say(f"wrote {folder / 'leakage.csv'}")
 
     # print the table
     lines = [f".. list-table:: {arguments.level} power in mW, dynamic for units and clock network", "   :header-rows: 1", ""]
