@@ -91,8 +91,14 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 # Leakage recovery moves cells with slack to the high threshold on the
 # routed layout, and the final stage then starts from it
 LEAKAGE_RECOVERY ?= 0
+
+# Slack that every path through a moved cell keeps, in the flow's own
+# timing. The goals are +25 ps of setup at each level and in flat timing
+# and +5 ps of hold at FF. Flat timing read 5.3 ps below the tile's
+# sign-off, so setup keeps 35 ps. The flow read one hold path 0.6 ps above
+# sign-off, so hold keeps 7 ps.
 LEAKAGE_SETUP_MARGIN = 35
-LEAKAGE_HOLD_FLOOR = 5
+LEAKAGE_HOLD_FLOOR = 7
 LEAKAGE_BATCH = 200
 FINAL_FROM = $(if $(filter 1,$(LEAKAGE_RECOVERY)),leakage,route)
 FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
