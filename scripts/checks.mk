@@ -41,9 +41,19 @@ POWER_RUN_VARIABLE = power_run
 POWER_PLUSARGS_VARIABLE = power_plusargs
 
 # The workload again with a random flit on the ring in every ring_clk cycle.
-# Its power is reported beside the ratio and not judged.
+# Its ratio is reported and not judged, and at the cluster its power is held to a goal.
 RING_LOAD_PERCENT = 100
 RING_LOAD_RUN = workload_ring
+
+# Release goals of the sustained power at each level, beside the ratio
+POWER_GOAL_MW_dae_tile = 2.40
+POWER_GOAL_MW_graph_cluster = 24.5
+POWER_GOAL_RING_MW_graph_cluster = 33.06
+power_goal_args = --max-workload-mw $(POWER_GOAL_MW_$(LEVEL)) \
+  $(if $(POWER_GOAL_RING_MW_$(LEVEL)),--max-loaded-mw $(POWER_GOAL_RING_MW_$(LEVEL)))
+
+# POWER_RATIO_FLAGS=--reuse judges runs already in the folder
+POWER_RATIO_FLAGS ?=
 
 # The top counts each tile with the tile's own power in the same bench run,
 # so the tile's runs go first.
@@ -55,7 +65,7 @@ power-ratio:
 	  --variable $(POWER_RUN_VARIABLE) --workload workload --virus virus --min-ratio $(VIRUS_RATIO_MIN) \
 	  --loaded $(RING_LOAD_RUN) --loaded-run workload --loaded-plusargs +ring_load_percent=$(RING_LOAD_PERCENT) \
 	  --loaded-says "ring: a flit in $(RING_LOAD_PERCENT)% of ring_clk cycles" --plusargs-variable $(POWER_PLUSARGS_VARIABLE) \
-	  $(power_ratio_macros) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
+	  $(power_ratio_macros) $(power_goal_args) $(POWER_RATIO_FLAGS) --threads $(CHECKS_THREADS) --out $(CHECKS_DIR)/power/$(LEVEL)
 
 # activity of each power run as SAIF, over the window that sign-off's power
 # counted, and read back on the final netlists

@@ -44,7 +44,7 @@ check flat_timing make cluster-flat-timing
 # placed cells of the whole cluster, against the plan
 check cluster_cells make cluster-cells
 
-# virus over sustained power at each level
+# virus over sustained power, and the sustained power goals, at each level
 check power_ratio_tile make power-ratio LEVEL=dae_tile
 check power_ratio_cluster make power-ratio LEVEL=graph_cluster
 

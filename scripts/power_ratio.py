@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], metavar="NAME=FOLDER",
                         help="a hardened block and the folder of its own power runs")
     parser.add_argument("--reuse", action="store_true", help="judge the reports of earlier runs")
+    parser.add_argument("--max-workload-mw", type=float, help="the most that the sustained workload may draw")
+    parser.add_argument("--max-loaded-mw", type=float, help="the most that the further sustained figure may draw")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -174,12 +176,28 @@ def main():
     say(f"{arguments.level}: virus {virus[0]:.4g} mW over workload {workload[0]:.4g} mW is {ratio:.3f} "
         f"(at least {arguments.min_ratio:g}): {verdict}")
 
+    passed = ratio >= arguments.min_ratio
+
     # report the further sustained figure
     if arguments.loaded:
         loaded = runs[arguments.loaded]
         say(f"{arguments.level}: virus {virus[0]:.4g} mW over {arguments.loaded} {loaded[0]:.4g} mW is "
             f"{virus[0] / loaded[0]:.3f} (reported, not held to {arguments.min_ratio:g})")
-    return 0 if ratio >= arguments.min_ratio else 1
+
+    # judge the power goals
+    goals = [(arguments.workload, arguments.max_workload_mw)]
+    if arguments.max_loaded_mw is not None:
+        if not arguments.loaded:
+            stop("a bound on the further sustained figure needs --loaded")
+        goals.append((arguments.loaded, arguments.max_loaded_mw))
+    for label, bound in goals:
+        if bound is None:
+            continue
+        figure = runs[label][0]
+        verdict = "passed" if figure <= bound else "FAILED"
+        say(f"{arguments.level}: {label} {figure:.4g} mW against the goal of at most {bound:g} mW: {verdict}")
+        passed = passed and figure <= bound
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
