@@ -140,7 +140,9 @@ POWER_TABLE_DIR = $(CHECKS_DIR)/power/$(LEVEL)
 POWER_TABLE_WORKLOAD ?= $(POWER_TABLE_DIR)/workload
 POWER_TABLE_VIRUS ?= $(POWER_TABLE_DIR)/virus
 POWER_TABLE_NETLIST ?= build/$(LEVEL)/5_final.v
-power_table_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef)
+POWER_TABLE_MACRO_LIBERTY ?= build/$(TILE_LEVEL)/views/$(TILE_LEVEL)_slow.lib
+power_table_macros = $(if $(filter $(TILE_LEVEL),$(LEVEL)),,--macro-lef build/$(TILE_LEVEL)/5_final.lef \
+  --macro-liberty $(POWER_TABLE_MACRO_LIBERTY))
 
 power-table:
 	$(check_level)

@@ -630,7 +630,7 @@ def clock_pin_energy(netlist, liberty, runs, names):
     return energy, (per_farad[len(per_farad) // 2] if per_farad else None), sum(map(len, samples.values()))
 
 
-def split_clock(netlist, liberty, clock_network, runs, names, wire_caps):
+def split_clock(netlist, liberty, clock_network, runs, names, wire_caps, macro_liberty):
     """Power of the clock network's parts, and the clock pin power of each flop."""
     energy, per_farad, samples = clock_pin_energy(netlist, liberty, runs, names)
     parts = {run: Counter() for run in names}
@@ -672,6 +672,7 @@ def split_clock(netlist, liberty, clock_network, runs, names, wire_caps):
     # internal power of tree cells and gates, and the switching of their nets
     # shared by capacitance between the wire and the pins that it drives
     nets = 0
+    macro_pins = 0
     for name in clock_network:
         cell = netlist.cells[name]
         library = liberty[cell["type"]]
@@ -684,11 +685,12 @@ def split_clock(netlist, liberty, clock_network, runs, names, wire_caps):
             shares[CLOCK_WIRE] += wire_caps[net]
             for load, pin in netlist.loads.get(net, []):
                 load_cell = netlist.cells[load]
-                load_library = liberty.get(load_cell["type"])
+                load_library = liberty.get(load_cell["type"]) or macro_liberty.get(load_cell["type"])
                 if load_library is None or pin not in load_library["caps"]:
                     stop(f"no Liberty capacitance for pin {pin} of {load_cell['type']} ({load}) on the clock net {net}")
-                if is_flop(liberty, load_cell):
+                if is_flop(liberty, load_cell) or load_cell["type"] in macro_liberty:
                     target = CLOCK_PINS
+                    macro_pins += load_cell["type"] in macro_liberty
                 elif load_library["gates"]:
                     target = CLOCK_GATES
                 else:
@@ -714,6 +716,9 @@ def split_clock(netlist, liberty, clock_network, runs, names, wire_caps):
         f"the energy of a clock transition in each output state ({samples} idle flop samples) times its rate: "
         + ", ".join(f"{number} flops {rule}" for rule, number in how.most_common()),
     ]
+    if macro_pins:
+        notes.append(f"{CLOCK_PINS}: also the share of the {macro_pins} block clock pins that the clock nets reach, "
+                     "from the blocks' Liberty views, while the blocks' own clock power stays with the blocks")
     for run in names:
         if clamped[run]:
             notes.append(f"{run}: {clamped[run]} flops' clock pin power was cut to their whole internal power, "
@@ -771,6 +776,7 @@ def main():
     parser.add_argument("--csv", required=True, help="the table as CSV")
     parser.add_argument("--groups", help="register groups with their clock and output activity, as CSV")
     parser.add_argument("--spef", help="the parasitics that the runs read; default the workload run's own")
+    parser.add_argument("--macro-liberty", nargs="*", default=[], help="Liberty views of the hardened blocks")
     arguments = parser.parse_args()
 
     # read the runs
@@ -821,7 +827,9 @@ def main():
             stop(f"the workload run holds {len(found)} parasitics files, give one with --spef")
         spef = found[0]
     say(f"reading the clock nets' wire capacitance from {spef}")
-    parts, flop_pins, pin_internal, clock_notes = split_clock(netlist, liberty, clock_network, runs, names, read_spef(spef))
+    macro_liberty = read_liberty([Path(path) for path in arguments.macro_liberty])
+    parts, flop_pins, pin_internal, clock_notes = split_clock(netlist, liberty, clock_network, runs, names, read_spef(spef),
+                                                              macro_liberty)
 
     # add up the power
     cells = Counter(unit for unit in units.values() if unit and unit != "macro")
