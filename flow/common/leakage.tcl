@@ -87,7 +87,7 @@ proc cell_slacks {inst} {
     return [list $setup $hold]
 }
 
-# List the cells that may move to the high threshold. A clock gate or a
+# List the cells that may move to the highest threshold. A clock gate or a
 # flop of another threshold moves the clock of every register below the
 # tree cell that drives it, so their paths count for it as well. Tree
 # buffers and inverters are left alone, since the tree builder's skew
@@ -174,28 +174,48 @@ proc swap_batches {candidates batch_size setup_margin hold_floor} {
 }
 
 lassign [swap_batches $candidates $batch_size $setup_margin $hold_floor] swapped returned
-flow_progress "leakage: [llength $swapped] cells moved in batches of $batch_size, [llength $returned] put back"
+flow_progress "leakage: [llength $swapped] cells moved to R in batches of $batch_size, [llength $returned] put back"
+
+# Try the SL cells that did not fit at R at L, which still leaks several
+# times less than SL
+set second {}
+foreach candidate $returned {
+    lassign $candidate slack name master twin
+    if {![regexp {^(.+_ASAP7_75t_)SL$} $master -> stem]} {
+        continue
+    }
+    set low_master [[ord::get_db] findMaster ${stem}L]
+    set old_master [[ord::get_db] findMaster $master]
+    if {$low_master ne "NULL" && [llength [get_lib_cells -quiet */${stem}L]]
+        && [$low_master getWidth] == [$old_master getWidth] && [$low_master getHeight] == [$old_master getHeight]} {
+        lappend second [list $slack $name $master ${stem}L]
+    }
+}
+lassign [swap_batches $second $batch_size $setup_margin $hold_floor] lowered returned
+flow_progress "leakage: [llength $lowered] of [llength $second] SL cells moved to L instead"
+lappend swapped {*}$lowered
 
 # Check every moved cell and the whole block once more
 set report $::env(BUILD_DIR)/reports/4_leakage_cells.txt
 set channel [open $report w]
 puts $channel "cell\tfrom\tto\tsetup_ps\thold_ps"
-set counts [dict create L 0 SL 0]
+set counts [dict create L>R 0 SL>R 0 SL>L 0]
 foreach candidate $swapped {
     lassign $candidate slack name master twin
     lassign [cell_slacks [get_cells $name]] setup hold
     if {$setup < $setup_margin || $hold < $hold_floor} {
         flow_fail [format "leakage: %s ends with setup %.1f ps and hold %.1f ps" $name $setup $hold]
     }
-    regexp {_(L|SL)$} $master -> flavour
-    dict incr counts $flavour
+    regexp {_(L|SL)$} $master -> from
+    regexp {_(R|L)$} $twin -> to
+    dict incr counts $from>$to
     puts $channel [format "%s\t%s\t%s\t%.1f\t%.1f" $name $master $twin $setup $hold]
 }
 close $channel
 set end_setup [sta::worst_slack -max]
 set end_hold [sta::worst_slack -min]
-flow_progress [format "leakage: moved %d cells to R (%d from L, %d from SL), setup %.1f ps, hold %.1f ps, list in %s" \
-    [llength $swapped] [dict get $counts L] [dict get $counts SL] $end_setup $end_hold $report]
+flow_progress [format "leakage: moved %d cells (%d from L to R, %d from SL to R, %d from SL to L), setup %.1f ps, hold %.1f ps, list in %s" \
+    [llength $swapped] [dict get $counts L>R] [dict get $counts SL>R] [dict get $counts SL>L] $end_setup $end_hold $report]
 
 # The moves must not cost the block's worst paths, which run through no moved cell
 set worst $::env(BUILD_DIR)/reports/4_leakage_worst.txt
