@@ -23,6 +23,12 @@ file delete $spef
 set setup_margin $::env(LEAKAGE_SETUP_MARGIN)
 set hold_floor $::env(LEAKAGE_HOLD_FLOOR)
 set batch_size $::env(LEAKAGE_BATCH)
+if {![string is double -strict $setup_margin] || $setup_margin < 0
+    || ![string is double -strict $hold_floor] || $hold_floor < 0
+    || ![string is integer -strict $batch_size] || $batch_size < 1} {
+    flow_fail "leakage: the setup margin ($setup_margin) and hold floor ($hold_floor) must be at least 0 ps,\
+ and the batch ($batch_size) a whole number of cells"
+}
 set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
 flow_progress [format "leakage: before, setup %.1f ps, hold %.1f ps, margin %s ps, hold floor %s ps" \
@@ -220,10 +226,10 @@ flow_progress [format "leakage: moved %d cells (%d from L to R, %d from SL to R,
 # The moves must not cost the block's worst paths, which run through no moved cell
 set worst $::env(BUILD_DIR)/reports/4_leakage_worst.txt
 report_checks -path_delay min_max -fields {slew cap fanout} -digits 1 > $worst
-if {$end_setup < $start_setup - 0.1 && $end_setup < $setup_margin} {
+if {$end_setup < min($start_setup, $setup_margin) - 0.1} {
     flow_fail [format "leakage: setup fell from %.1f to %.1f ps, see %s" $start_setup $end_setup $worst]
 }
-if {$end_hold < $hold_floor && $end_hold < $start_hold - 0.1} {
+if {$end_hold < min($start_hold, $hold_floor) - 0.1} {
     flow_fail [format "leakage: hold fell from %.1f to %.1f ps, see %s" $start_hold $end_hold $worst]
 }
 
