@@ -108,3 +108,12 @@ flow-ci: synth floorplan place-global floorplan-check equiv
 
 flow-clean:
 	rm -rf $(BUILD_DIR)
+
+# Buffers, levels, insertion delay and skew of each clock tree, and each
+# clock gate with its sinks, at the slow corner. CLOCK_REPORT_STAGE picks
+# an earlier stage than the final one.
+CLOCK_REPORT_STAGE ?= 5_final
+clock-tree-report:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call pnr_command,scripts/clock_tree_report.tcl,$(BUILD_DIR)/logs/clock_tree_report_$(CLOCK_REPORT_STAGE).log)
+.PHONY: clock-tree-report

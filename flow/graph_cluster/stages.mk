@@ -166,3 +166,11 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.stamp flow_always
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_OUTPUTS),for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner CLUSTER_VIEWS=1 $(call pnr_command,$(BLOCK_DIR)/run_views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done)
 .PHONY: views
+
+# Buffers, levels, insertion delay and skew of each clock tree, and each
+# clock gate with its sinks, at the slow corner
+CLOCK_REPORT_STAGE ?= 5_final
+clock-tree-report:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call pnr_command,scripts/clock_tree_report.tcl,$(BUILD_DIR)/logs/clock_tree_report_$(CLOCK_REPORT_STAGE).log)
+.PHONY: clock-tree-report
