@@ -43,7 +43,8 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan
 PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
   $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/run_place_global.tcl
 PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_place_detail.tcl
-CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl \
+  $(FLOW_COMMON)/clock_gates.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_route.tcl
 FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_final.tcl \
   $(FLOW_COMMON)/gds_merge.py $(TILE_GDS)
