@@ -256,7 +256,7 @@ foreach clock $clocks {
             }
         }
         say [format "  %-58s %-14s %5d %4d %3d-%-3d %8.1f %8.1f %8.1f" [$gate getName] \
-            [string map {_ASAP7_75t_R ""} [[$gate getMaster] getName]] $count [llength $under] \
+            [string map {_ASAP7_75t_ _} [[$gate getMaster] getName]] $count [llength $under] \
             [expr {$gate_depth + 1}] $most_depth [expr {($x_most - $x_least) + ($y_most - $y_least)}] $distance $driver_distance]
     }
     if {[llength $gate_distances] > 0} {
