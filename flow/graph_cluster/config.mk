@@ -80,7 +80,11 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 CLOCK_WIRE_LAYER = M5
-HOLD_MARGIN = 5
+# Repair hold to 20 ps ahead of routing. With the power tree, detailed
+# routing took up to 15.6 ps from the memory response inputs whose port wires
+# the global routes had estimated short, and two of them ended at -9.7 ps
+# with a margin of 5.
+HOLD_MARGIN = 20
 
 # routing
 MIN_ROUTING_LAYER = M2
