@@ -36,3 +36,7 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 035,8c418fe,graph_cluster_eco,sign-off --only lock/design/bench/mutants/coverage with --record (same bench),,,,,,,,022_release_1_1_1.rst (bench figures equal to the record; mutants 29 of 30 and 19 of 20; survivor 28 caught by config)
 036,e260196,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),34.6,0.0,6.8,0,0,3902,22203,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; 19 of 19 own checks; runs/signoff_dae_tile.txt)
 037,e260196,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)
+038,833f9b3,dae_tile,final (flow),39.9,0.0,16.6,,0 router,,22220,023_clock_trees_for_power.rst (power trees; clock network 0.663 mW of 2.306 mW)
+039,833f9b3,dae_tile,sign-off --only slack/electrical and --only clocks,48.0,0.0,7.3,,,,22220,023_clock_trees_for_power.rst (both runs PARTIAL with every check run passing; clock slew 32.0 ps at TT; port skew 19.7 ps)
+040,f061c07,graph_cluster,final (flow),43.9,0.0,21.7,,0 router,,25862,023_clock_trees_for_power.rst (power trees; hold margin 20 ps ahead of routing)
+041,f061c07,graph_cluster,flat timing (own script),39.9,0.0,7.3,,,,,023_clock_trees_for_power.rst (hold at FF; hold at SS +29.0 ps)
