@@ -78,7 +78,7 @@ Results
    * - DC gates
      - 79 of 119
      - 0
-     - 50 of 52
+     - 51 of 52
      - 0
    * - Gate to its registers' centroid, mean (um)
      - 3.5

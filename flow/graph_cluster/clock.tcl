@@ -5,7 +5,7 @@
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # Keep the clock gates out of the DC family. Repair after the stock tree
-# left 50 of the 54 gates in it, ICGx8DC for the 48 request FIFO entries,
+# left 53 of the 54 gates in it, ICGx8DC for the 48 request FIFO entries,
 # and a DC gate loads the ungated clock with 5.56 fF on its CLK pin where
 # ICGx1 to ICGx5 take 2.06 fF. The FIFO gates sit eight levels down the
 # tree, so that pin switches in every cycle.
