@@ -199,6 +199,13 @@ and the cluster's leakage fell from 0.219 to 0.212 mW.
 Flat timing across both levels (``make cluster-flat-timing``) gives setup
 +39.9 ps at SS and hold +7.3 ps at FF in the func and capture modes.
 
+The cluster's sign-off run (``signoff run signoff/graph_cluster.toml
+--only slack,electrical,clocks``) passed all three checks, with the tiles
+timed by their views. Setup is 0.0477 ns at SS (``pt_in_data[123]`` into the
+west pass-through stage), hold 0.0133 ns at FF (``mem3_rsp_flit[5]`` into
+response channel 3), clock slew 29.5 ps at the typical corner, and port skew
+13.2 ps on clk and 15.7 ps on ring_clk.
+
 Open points
 -----------
 

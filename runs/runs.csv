@@ -40,3 +40,4 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 039,833f9b3,dae_tile,sign-off --only slack/electrical and --only clocks,48.0,0.0,7.3,,,,22220,023_clock_trees_for_power.rst (both runs PARTIAL with every check run passing; clock slew 32.0 ps at TT; port skew 19.7 ps)
 040,f061c07,graph_cluster,final (flow),43.9,0.0,21.7,,0 router,,25862,023_clock_trees_for_power.rst (power trees; hold margin 20 ps ahead of routing)
 041,f061c07,graph_cluster,flat timing (own script),39.9,0.0,7.3,,,,,023_clock_trees_for_power.rst (hold at FF; hold at SS +29.0 ps)
+042,f061c07,graph_cluster,"sign-off --only slack/electrical/clocks",47.7,0.0,13.3,,,,25862,023_clock_trees_for_power.rst (PARTIAL with every check run passing; clock slew 29.5 ps at TT; port skew 13.2 ps on clk and 15.7 ps on ring_clk)
