@@ -42,7 +42,8 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan
 PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
   $(FLOW_COMMON)/place_global.tcl
 PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/place_detail.tcl
-CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl \
+  $(FLOW_COMMON)/clock_gates.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/route.tcl
 LEAKAGE_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/leakage.tcl
 FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/final.tcl \
@@ -129,3 +130,12 @@ flow-ci: synth floorplan place-global floorplan-check equiv
 
 flow-clean:
 	rm -rf $(BUILD_DIR)
+
+# Buffers, levels, insertion delay and skew of each clock tree, and each
+# clock gate with its sinks, at the slow corner. CLOCK_REPORT_STAGE picks
+# an earlier stage than the final one.
+CLOCK_REPORT_STAGE ?= 5_final
+clock-tree-report:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call pnr_command,scripts/clock_tree_report.tcl,$(BUILD_DIR)/logs/clock_tree_report_$(CLOCK_REPORT_STAGE).log)
+.PHONY: clock-tree-report

@@ -38,3 +38,8 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 037,e260196,graph_cluster_eco,release sign-off (same run),58.5,0.0,8.7,0,0,3833,21525,022_release_1_1_1.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster_eco.txt)
 038,6b554cd,dae_tile,folded baseline: flow to GDS and sign-off slack (unchanged tile),34.6,0.0,6.8,0,,,22203,023_folded_baseline.rst (workload 2.663 mW; virus 5.401 mW)
 039,6b554cd,graph_cluster,folded baseline: cluster laid out again from the RTL and sign-off slack,62.2,0.0,9.7,0,,,24268,023_folded_baseline.rst (workload 27.42 mW; ring-loaded 33.62 mW; virus 61.13 mW; flat timing +29.3 / +6.4 ps)
+040,833f9b3,dae_tile,final (flow),39.9,0.0,16.6,,0 router,,22220,024_clock_trees_for_power.rst (power trees; clock network 0.663 mW of 2.306 mW)
+041,833f9b3,dae_tile,sign-off --only slack/electrical and --only clocks,48.0,0.0,7.3,,,,22220,024_clock_trees_for_power.rst (both runs PARTIAL with every check run passing; clock slew 32.0 ps at TT; port skew 19.7 ps)
+042,f061c07,graph_cluster,final (flow),43.9,0.0,21.7,,0 router,,25862,024_clock_trees_for_power.rst (power trees; hold margin 20 ps ahead of routing)
+043,f061c07,graph_cluster,flat timing (own script),39.9,0.0,7.3,,,,,024_clock_trees_for_power.rst (hold at FF; hold at SS +29.0 ps)
+044,f061c07,graph_cluster,"sign-off --only slack/electrical/clocks",47.7,0.0,13.3,,,,25862,024_clock_trees_for_power.rst (PARTIAL with every check run passing; clock slew 29.5 ps at TT; port skew 13.2 ps on clk and 15.7 ps on ring_clk)

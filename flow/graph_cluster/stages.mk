@@ -43,7 +43,8 @@ FLOORPLAN_INPUTS = $(BUILD_DIR)/synth.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan
 PLACE_GLOBAL_INPUTS = $(BUILD_DIR)/floorplan.stamp $(SETUP_SCRIPTS) $(FLOW_COMMON)/scan.tcl \
   $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/run_place_global.tcl
 PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_place_detail.tcl
-CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl
+CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl \
+  $(FLOW_COMMON)/clock_gates.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_route.tcl
 FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_final.tcl \
   $(FLOW_COMMON)/gds_merge.py $(TILE_GDS)
@@ -170,3 +171,11 @@ $(BUILD_DIR)/views.stamp: $(BUILD_DIR)/final.stamp flow_always
 	$(call flow_stage,views,$(VIEWS_INPUTS),$(VIEWS_OUTPUTS),for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner CLUSTER_VIEWS=1 $(call pnr_command,$(BLOCK_DIR)/run_views.tcl,$(BUILD_DIR)/logs/views_$$corner.log) || exit 1; done)
 .PHONY: views
+
+# Buffers, levels, insertion delay and skew of each clock tree, and each
+# clock gate with its sinks, at the slow corner
+CLOCK_REPORT_STAGE ?= 5_final
+clock-tree-report:
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call pnr_command,scripts/clock_tree_report.tcl,$(BUILD_DIR)/logs/clock_tree_report_$(CLOCK_REPORT_STAGE).log)
+.PHONY: clock-tree-report
