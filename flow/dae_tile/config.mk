@@ -37,6 +37,11 @@ CTS_MAX_SKEW = 30
 CLOCK_WIRE_LAYER = M5
 HOLD_MARGIN = 5
 
+# leakage recovery
+# Leakage is 6.3% of the tile's sustained workload at SS, 58% of it in SLVT
+# cells, so cells with slack move to the high threshold after routing.
+LEAKAGE_RECOVERY = 1
+
 # routing
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
