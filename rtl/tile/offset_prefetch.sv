@@ -26,6 +26,9 @@ module offset_prefetch
 );
 
   // frontier bits still to prefetch
+  logic                         pending_clk;
+  logic                         vertex_clk;
+  logic                         request_clk;
   logic [31:0]                  pending;
   logic [5:0]                   previous_next;
   logic                         previous_valid;
@@ -69,7 +72,15 @@ module offset_prefetch
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the frontier bits only when they change
+  clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(frontier_load | consume | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (!reset_n) begin
       pending <= '0;
       lowest <= '0;
@@ -116,10 +127,8 @@ module offset_prefetch
   // walk the frontier bits
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      previous_next <= '0;
       previous_valid <= 1'b0;
       end_due <= 1'b0;
-      due_vertex <= '0;
       tail <= '0;
       request_valid <= 1'b0;
       request_slot <= '0;
@@ -133,9 +142,7 @@ module offset_prefetch
         request_valid <= 1'b0;
       end
       if (consume) begin
-        previous_next <= {1'b0, next_vertex} + 6'd1;
         previous_valid <= 1'b1;
-        due_vertex <= next_vertex;
       end
       if (stage_start) begin
         end_due <= 1'b1;
@@ -146,11 +153,46 @@ module offset_prefetch
     end
   end
 
+  // record each vertex taken off the frontier
+  clock_gate u_vertex_gate (
+    .clk(clk),
+    .enable(consume | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(vertex_clk)
+  );
+
+  always_ff @(posedge vertex_clk) begin
+    if (!reset_n) begin
+      previous_next <= '0;
+      due_vertex <= '0;
+    end else if (!frontier_load) begin
+      previous_next <= {1'b0, next_vertex} + 6'd1;
+      due_vertex <= next_vertex;
+    end
+  end
+
+  always_ff @(posedge vertex_clk) begin
+    for (int v = 0; v < VERTEX_SLOTS; v++) begin
+      if (!reset_n) begin
+        vertex_index[v] <= '0;
+      end else if (tail == VERTEX_INDEX_BITS'(v)) begin
+        vertex_index[v] <= next_vertex;
+      end
+    end
+  end
+
   // address the row offset
-  always_ff @(posedge clk) begin
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(stage_start | stage_end | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!reset_n) begin
       request_address <= '0;
-    end else if (stage_start || stage_end) begin
+    end else begin
       request_address <= chunk_row_address + {24'd0, row_index, 2'b00};
     end
   end
@@ -174,16 +216,6 @@ module offset_prefetch
       end
       if (pop) begin
         head <= head + 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < VERTEX_SLOTS; v++) begin
-      if (!reset_n) begin
-        vertex_index[v] <= '0;
-      end else if (consume && tail == VERTEX_INDEX_BITS'(v)) begin
-        vertex_index[v] <= next_vertex;
       end
     end
   end
