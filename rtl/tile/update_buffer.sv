@@ -296,22 +296,6 @@ module update_buffer
     end
   end
 
-  // count gathers issued and not yet accumulated
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < UPDATE_ENTRIES; e++) begin
-      if (!reset_n) begin
-        count[e] <= '0;
-      end else if (alloc_hit[e]) begin
-        count[e] <= '0;
-      end else begin
-        count[e] <= count[e]
-                  + COUNT_BITS'(gather_issue_valid && gather_issue_entry == UPDATE_INDEX_BITS'(e))
-                  - COUNT_BITS'(merge_hit[0][e]) - COUNT_BITS'(merge_hit[0][e] && merge_double)
-                  - COUNT_BITS'(merge_hit[1][e]);
-      end
-    end
-  end
-
   // record the vertex, clocked only with an allocation
   logic vertex_clk;
 
@@ -334,6 +318,9 @@ module update_buffer
 
   // store accumulator and old value
   for (genvar e = 0; e < UPDATE_ENTRIES; e++) begin : g_entry
+    logic                  issue_hit;
+    logic                  count_clk;
+    logic [COUNT_BITS-1:0] count_store;
     logic        accumulate_hit;
     logic        accumulator_clk;
     logic        old_clk;
@@ -343,6 +330,30 @@ module update_buffer
     logic [31:0] old_store;
 
     assign accumulate_hit = merge_hit[0][e] | merge_hit[1][e];
+
+    // count gathers issued and not yet accumulated
+    assign issue_hit = gather_issue_valid && gather_issue_entry == UPDATE_INDEX_BITS'(e);
+
+    clock_gate u_count_gate (
+      .clk(clk),
+      .enable(alloc_hit[e] | issue_hit | accumulate_hit | !reset_n),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!reset_n) begin
+        count_store <= '0;
+      end else if (alloc_hit[e]) begin
+        count_store <= '0;
+      end else begin
+        count_store <= count_store + COUNT_BITS'(issue_hit)
+                     - COUNT_BITS'(merge_hit[0][e]) - COUNT_BITS'(merge_hit[0][e] && merge_double)
+                     - COUNT_BITS'(merge_hit[1][e]);
+      end
+    end
+
+    assign count[e] = count_store;
 
     always_comb begin
       if (alloc_hit[e]) begin
