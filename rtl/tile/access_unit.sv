@@ -80,6 +80,7 @@ module access_unit
   logic                         chunk_clk;
   logic                         walker_clk;
   logic                         old_clk;
+  logic                         changed_clk;
   logic                         chunk_grant_seen;
   logic                         chunk_finished;
   logic [31:0]                  chunk_row_address;
@@ -241,7 +242,14 @@ module access_unit
   end
 
   // mark each vertex written in this chunk
-  always_ff @(posedge clk) begin
+  clock_gate u_changed_gate (
+    .clk(clk),
+    .enable(frontier_load | writeback_done | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(changed_clk)
+  );
+
+  always_ff @(posedge changed_clk) begin
     if (!reset_n) begin
       changed_word <= '0;
     end else if (frontier_load) begin
