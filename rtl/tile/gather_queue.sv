@@ -111,15 +111,11 @@ module gather_queue
     if (!reset_n) begin
       reserved <= '0;
       value_ready <= '0;
-      weight_issued <= '0;
-      weight_ready <= '0;
     end else begin
       for (int i = 0; i < GATHER_DEPTH; i++) begin
         if (reserve_hit[i]) begin
           reserved[i] <= 1'b1;
           value_ready[i] <= 1'b0;
-          weight_issued[i] <= 1'b0;
-          weight_ready[i] <= !weight_kernel;
         end else begin
           if (select[i]) begin
             reserved[i] <= 1'b0;
@@ -127,6 +123,32 @@ module gather_queue
           if (|value_hit[i]) begin
             value_ready[i] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // Clock the weight flags only with a reservation, a weight READ or a
+  // weight response. Kernels without edge weights leave them idle.
+  logic weight_flag_clk;
+
+  clock_gate u_weight_flag_gate (
+    .clk(clk),
+    .enable(reserve_valid | weight_issue_valid | |weight_hit | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(weight_flag_clk)
+  );
+
+  always_ff @(posedge weight_flag_clk) begin
+    if (!reset_n) begin
+      weight_issued <= '0;
+      weight_ready <= '0;
+    end else begin
+      for (int i = 0; i < GATHER_DEPTH; i++) begin
+        if (reserve_hit[i]) begin
+          weight_issued[i] <= 1'b0;
+          weight_ready[i] <= !weight_kernel;
+        end else begin
           if (weight_issue_hit[i]) begin
             weight_issued[i] <= 1'b1;
           end
