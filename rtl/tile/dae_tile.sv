@@ -459,6 +459,7 @@ module dae_tile
   request_arbiter u_request_arbiter (
     .clk(clk),
     .reset_n(reset_n),
+    .scan_en(scan_en),
     .credit(credit_in),
     .request_valid(request_valid),
     .request_flit(request_flit),

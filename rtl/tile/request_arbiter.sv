@@ -6,6 +6,7 @@ module request_arbiter
 (
   input  logic                                             clk,
   input  logic                                             reset_n,
+  input  logic                                             scan_en,
   input  logic                                             credit,
   input  logic [REQUEST_SOURCES-1:0]                       request_valid,
   input  logic [REQUEST_SOURCES-1:0][TILE_REQ_WIDTH-1:0]   request_flit,
@@ -18,6 +19,7 @@ module request_arbiter
 
   logic [CREDIT_BITS-1:0]    credit_count;
   logic                      send;
+  logic                      flit_clk;
   logic [TILE_REQ_WIDTH-1:0] flit_next;
 
   // grant the highest-priority source while a credit is left
@@ -43,8 +45,16 @@ module request_arbiter
     end
   end
 
-  // The flit register loads every cycle, so it holds zero between requests.
-  always_ff @(posedge clk) begin
+  // Load the flit register only with a request, so that the flit holds its
+  // last value between requests. The spine's FIFO takes it only with its valid.
+  clock_gate u_flit_gate (
+    .clk(clk),
+    .enable(send | !reset_n),
+    .test_enable(scan_en),
+    .gated_clk(flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     req_flit <= flit_next;
   end
 
