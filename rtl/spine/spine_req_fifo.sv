@@ -44,9 +44,11 @@ module spine_req_fifo
   assign occupied = count + COUNT_BITS'(captured);
   assign full = occupied == COUNT_BITS'(DEPTH);
 
-  // The free slot loads the tile's request pins in every cycle, so the flit
-  // meets only wire on its way in. The captured flag marks it valid one cycle
-  // later, and the slot moves on before the next edge.
+  // The free slot loads the tile's request pins at each request, so the flit
+  // meets only wire on its way in. Its gate takes the request valid straight
+  // from the port, which the tile drives from a register. The captured flag
+  // marks the slot valid one cycle later, and the slot moves on before the
+  // next edge.
   assign stored_flit = {req_flit[74:73], req_flit[71:0]};
   assign write_slot = captured ? next_index(write_index) : write_index;
 
@@ -56,7 +58,7 @@ module spine_req_fifo
     logic                    entry_clk;
     logic [STORED_WIDTH-1:0] data;
 
-    assign write_enable = (write_slot == INDEX_BITS'(e) && !full) || !rst_n;
+    assign write_enable = (req_valid && write_slot == INDEX_BITS'(e) && !full) || !rst_n;
 
     clock_gate u_gate (
       .clk(clk),
