@@ -57,7 +57,8 @@
       "tb/graph_setup_pkg.sv",
       "tb/memory_network.sv",
       "tb/ring_agent.sv",
-      "tb/graph_cluster_tb.sv"
+      "tb/graph_cluster_tb.sv",
+      "tb/clock_gate_checks.sv"
     ],
     "inc": [],
     "data": [],

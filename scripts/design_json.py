@@ -16,7 +16,7 @@ def file_list(path):
 # read the file lists
 tile_files = file_list("rtl/dae_tile.f")
 cluster_files = file_list("rtl/graph_cluster.f")
-bench_files = file_list("tb/bench.f")
+bench_files = file_list("tb/bench.f") + file_list("tb/gate_checks.f")
 bench_runs = [line for line in file_list("tb/runs.f")]
 rest_of_rtl = [path for path in cluster_files if path not in tile_files]
 

@@ -86,6 +86,32 @@ break_copy tile1_chunk_gate_test chunk_gate_opens four_state graph_cluster.sv \
 break_copy channel3_flit_enable rsp_flit_loads link_skew spine/spine_response.sv \
     "s/assign flit_enable = mem_rsp_valid\[c\] \|\| !rst_n;/assign flit_enable = (c == 3) ^ (mem_rsp_valid[c] || !rst_n);/"
 
+# hold each new clock gate open in every cycle
+break_copy pending_gate_open pending_gate_opens four_state tile/offset_prefetch.sv \
+    "s/\.enable\(frontier_load \| consume \| !reset_n\)/.enable(1'b1)/"
+
+break_copy vertex_gate_open vertex_gate_opens four_state tile/offset_prefetch.sv \
+    "s/\.enable\(consume \| !reset_n\)/.enable(1'b1)/"
+
+break_copy request_gate_open request_gate_opens four_state tile/offset_prefetch.sv \
+    "s/\.enable\(stage_start \| stage_end \| !reset_n\)/.enable(1'b1)/"
+
+break_copy changed_gate_open changed_gate_opens four_state tile/access_unit.sv \
+    "s/\.enable\(frontier_load \| writeback_done \| !reset_n\)/.enable(1'b1)/"
+
+break_copy count_gate_open count_gate_opens four_state tile/update_buffer.sv \
+    "s/\.enable\(alloc_hit\[e\] \| issue_hit \| accumulate_hit \| !reset_n\)/.enable(1'b1)/"
+
+break_copy weight_flag_gate_open weight_flag_gate_opens four_state tile/gather_queue.sv \
+    "s/\.enable\(reserve_valid \| weight_issue_valid \| \|weight_hit \| !reset_n\)/.enable(1'b1)/"
+
+break_copy flit_gate_open flit_gate_opens four_state tile/request_arbiter.sv \
+    "s/\.enable\(send \| !reset_n\)/.enable(1'b1)/"
+
+# load the free request slot in every cycle, as before its gate took the valid
+break_copy request_slot_every_cycle request_slot_gate_opens four_state spine/spine_req_fifo.sv \
+    "s/assign write_enable = \(req_valid \&\& /assign write_enable = (/"
+
 if [ "$failed" -ne 0 ]; then
     echo "breaks: FAIL, $failed not caught or not run"
     exit 1
