@@ -687,6 +687,10 @@ only wire to the spine, which registers its end too. All ports are on ``clk``.
      - out
      - responses dropped since the last start, saturating at 255
 
+A tile's ``req_flit`` holds the last request sent while ``req_valid`` is
+low, and its value then has no meaning. The spine's request FIFO loads the
+flit only with ``req_valid``.
+
 The tile's request credit counter is zero after reset. The spine returns
 ``SPINE_FIFO_DEPTH`` (6) initial credits one a cycle, starting 2 cycles after
 its own release. The tile leaves reset two cycles after the spine, through the
