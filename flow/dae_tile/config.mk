@@ -48,6 +48,12 @@ MAX_ROUTING_LAYER = M6
 MIN_CLOCK_LAYER = M4
 ROUTE_LAYER_ADJUSTMENT = 0.25
 
+# Repair after global routing keeps 20 ps of setup in hand. The update
+# buffer's one-cycle accumulate loop lost 16 to 20 ps between global and
+# detailed routing (+30.0 ps after the tree, +9.4 ps routed), since its
+# ripple adder's short nets detour once every track is taken.
+ROUTE_SETUP_MARGIN = 20
+
 # The top reaches the M3 and M5 pins from M4 and M6: keep the tile's own M6
 # wiring one micron clear of the pin edge.
 PIN_EDGE_KEEPOUT_LAYERS = M6
