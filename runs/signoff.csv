@@ -16,18 +16,18 @@ dae_tile,bench_virus_window_start_ns,142
 dae_tile,bench_workload_slots_per_vertex_x100,512
 dae_tile,bench_workload_window_end_ns,1156
 dae_tile,bench_workload_window_start_ns,148
-dae_tile,cell_area_um2,3902.25
+dae_tile,cell_area_um2,3887.39
 dae_tile,core_area_um2,6215.75
 dae_tile,die_area_um2,6561
 dae_tile,excepted_endpoints,0
 dae_tile,exceptions,2
-dae_tile,hold_slack_ns,0.006752
+dae_tile,hold_slack_ns,0.007996
 dae_tile,period_ns,1
-dae_tile,power_mw,5.40119
-dae_tile,setup_slack_ns,0.034581
-dae_tile,synth_cells,19858
-dae_tile,timed_endpoints,31470
-dae_tile,wire_length_um,163038
+dae_tile,power_mw,4.78642
+dae_tile,setup_slack_ns,0.044407
+dae_tile,synth_cells,19839
+dae_tile,timed_endpoints,31515
+dae_tile,wire_length_um,156267
 graph_cluster,bench_cycles,2149
 graph_cluster,bench_edge_updates_avg_per_kcycle,3376
 graph_cluster,bench_edge_updates_bound_per_kcycle,3960

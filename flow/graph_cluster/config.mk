@@ -87,6 +87,10 @@ CLOCK_WIRE_LAYER = M5
 HOLD_MARGIN = 20
 
 # routing
+# Repair setup 20 ps above zero after global routing. The memory response
+# inputs into the configuration decoder carry hold buffers and reached
+# sign-off with +14.7 ps, against +23.4 ps in the flow's own timing.
+ROUTE_SETUP_MARGIN = 20
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 MIN_CLOCK_LAYER = M4

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 flow_progress "route: global routing done"
 
 # Repair on the routed estimate, then route the changed nets again
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(ROUTE_SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/4_route_congestion_after_repair.rpt
