@@ -80,11 +80,15 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_R
 CTS_MAX_SKEW = 30
 CLOCK_WIRE_LAYER = M5
-# Repair hold to 20 ps ahead of routing. With the power tree, detailed
+# Repair hold to 12 ps ahead of routing. With the power tree, detailed
 # routing took up to 15.6 ps from the memory response inputs whose port wires
 # the global routes had estimated short, and two of them ended at -9.7 ps
-# with a margin of 5.
-HOLD_MARGIN = 20
+# with a margin of 5. A margin of 20 put up to four hold buffers on each of
+# those inputs on top of the constraints' own 15 ps at the ports, and the
+# configuration decoder's inputs then reached sign-off with +14.7 ps of
+# setup; 12 gave +62.3 ps of setup and +11.2 ps of hold, with 4,183 fewer
+# cells.
+HOLD_MARGIN = 12
 
 # routing
 # Repair setup 20 ps above zero after global routing. The memory response
