@@ -28,62 +28,33 @@ dae_tile,setup_slack_ns,0.044407
 dae_tile,synth_cells,19839
 dae_tile,timed_endpoints,31515
 dae_tile,wire_length_um,156267
-graph_cluster,bench_cycles,2149
-graph_cluster,bench_edge_updates_avg_per_kcycle,3376
+graph_cluster,bench_cycles,2998
+graph_cluster,bench_edge_updates_avg_per_kcycle,3385
 graph_cluster,bench_edge_updates_bound_per_kcycle,3960
 graph_cluster,bench_edge_updates_per_kcycle,4000
-graph_cluster,bench_gather_issue_window_cycles,466
-graph_cluster,bench_gather_queue_stall_cycles,66
+graph_cluster,bench_gather_issue_window_cycles,400
+graph_cluster,bench_gather_queue_stall_cycles,0
 graph_cluster,bench_gather_request_gap_max,5
-graph_cluster,bench_gathers_in_flight_max,22
+graph_cluster,bench_gathers_in_flight_max,25
+graph_cluster,bench_lone_tile_gathers_per_kcycle,1000
 graph_cluster,bench_virus_channel_use_pct,100
-graph_cluster,bench_virus_tile0_gathers_per_kcycle,857
+graph_cluster,bench_virus_tile0_gathers_per_kcycle,1000
 graph_cluster,bench_virus_tile0_in_flight_min,24
-graph_cluster,bench_virus_window_end_ns,1061
-graph_cluster,bench_virus_window_start_ns,157
+graph_cluster,bench_virus_window_end_ns,917
+graph_cluster,bench_virus_window_start_ns,142
 graph_cluster,bench_workload_slots_per_vertex_x100,512
-graph_cluster,bench_workload_window_end_ns,1163
-graph_cluster,bench_workload_window_start_ns,153
-graph_cluster,cell_area_um2,3832.34
+graph_cluster,bench_workload_window_end_ns,1156
+graph_cluster,bench_workload_window_start_ns,148
+graph_cluster,cell_area_um2,3917.53
 graph_cluster,core_area_um2,16877.5
 graph_cluster,die_area_um2,74947.6
 graph_cluster,excepted_endpoints,68
 graph_cluster,exceptions,10
-graph_cluster,hold_slack_ns,0.00872
+graph_cluster,hold_slack_ns,0.011184
 graph_cluster,max_delays_ns,11.8
 graph_cluster,period_ns,1
-graph_cluster,power_mw,58.4918
-graph_cluster,setup_slack_ns,0.059278
-graph_cluster,synth_cells,11826
+graph_cluster,power_mw,55.1256
+graph_cluster,setup_slack_ns,0.06232
+graph_cluster,synth_cells,11837
 graph_cluster,timed_endpoints,39581
-graph_cluster,wire_length_um,534226
-graph_cluster_eco,bench_cycles,2998
-graph_cluster_eco,bench_edge_updates_avg_per_kcycle,3385
-graph_cluster_eco,bench_edge_updates_bound_per_kcycle,3960
-graph_cluster_eco,bench_edge_updates_per_kcycle,4000
-graph_cluster_eco,bench_gather_issue_window_cycles,400
-graph_cluster_eco,bench_gather_queue_stall_cycles,0
-graph_cluster_eco,bench_gather_request_gap_max,5
-graph_cluster_eco,bench_gathers_in_flight_max,25
-graph_cluster_eco,bench_lone_tile_gathers_per_kcycle,1000
-graph_cluster_eco,bench_virus_channel_use_pct,100
-graph_cluster_eco,bench_virus_tile0_gathers_per_kcycle,1000
-graph_cluster_eco,bench_virus_tile0_in_flight_min,24
-graph_cluster_eco,bench_virus_window_end_ns,917
-graph_cluster_eco,bench_virus_window_start_ns,142
-graph_cluster_eco,bench_workload_slots_per_vertex_x100,512
-graph_cluster_eco,bench_workload_window_end_ns,1156
-graph_cluster_eco,bench_workload_window_start_ns,148
-graph_cluster_eco,cell_area_um2,3833.17
-graph_cluster_eco,core_area_um2,16877.5
-graph_cluster_eco,die_area_um2,74947.6
-graph_cluster_eco,excepted_endpoints,68
-graph_cluster_eco,exceptions,10
-graph_cluster_eco,hold_slack_ns,0.008722
-graph_cluster_eco,max_delays_ns,11.8
-graph_cluster_eco,period_ns,1
-graph_cluster_eco,power_mw,60.0992
-graph_cluster_eco,setup_slack_ns,0.058482
-graph_cluster_eco,synth_cells,11863
-graph_cluster_eco,timed_endpoints,39581
-graph_cluster_eco,wire_length_um,534383
+graph_cluster,wire_length_um,532097

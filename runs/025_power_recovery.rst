@@ -1,0 +1,223 @@
+Power recovery of release 1.2
+=============================
+
+Release 1.2 draws less power in the sustained workload on the same function
+and the same bench. The baseline is the folded design of record 023
+(tile 2.663 mW, cluster 27.42 mW). Three changes were made side by side and
+then put together:
+
+- clock gates on the idle register groups that the unit table named, in the
+  tile and in the spine's request FIFOs, with a white-box check of each new
+  gate (``tb/clock_gate_checks.sv``);
+- clock trees built for power at both levels (record 024);
+- leakage recovery on the tile's routed layout (``make leakage``), which
+  moves cells with slack from the SL and L flavors to R.
+
+Each was measured on its own against the baseline, and then together. All
+power figures are sign-off's power at SS, 0.63 V and 100 C on the final
+netlists with their parasitics (``make power-ratio`` and ``make
+power-table``).
+
+Idle groups
+-----------
+
+The baseline's unit table (record 023) showed 650 ungated flops in the tile
+drawing 0.67 mW, most of it the clock pins of registers whose value rarely
+changes. The groups below now sit behind gates that open only when the
+group loads, each through the clock gate wrapper and with the reset in its
+enable. ``make equiv`` proves the placed tile equal to the RTL.
+
+.. list-table:: Gated groups, tile workload, stock trees
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Before (mW)
+     - After (mW)
+   * - offset prefetch ``pending``, ``lowest``
+     - 64
+     - 0.064
+     - 0 (gate never opens in the window)
+   * - offset prefetch ``request_address``
+     - 32
+     - 0.031
+     - 0
+   * - offset prefetch ``vertex_index``, ``previous_next``, ``due_vertex``
+     - 31
+     - 0.030
+     - 0
+   * - access unit ``changed_word``
+     - 32
+     - 0.031
+     - 0
+   * - update buffer ``count[e]`` (one gate per entry)
+     - 48
+     - 0.048
+     - 0.008 (open 12.3%)
+   * - gather queues ``weight_issued``, ``weight_ready``
+     - 64
+     - 0.061
+     - 0.015 (open 24%)
+   * - request arbiter ``req_flit``
+     - 77
+     - 0.079
+     - 0.039 (open 48.5%)
+
+The request flit register now loads only with a request and holds its last
+value while ``req_valid`` is low, which the interface specification now
+states. In the spine each request FIFO's free slot loads the tile's request
+pins only with ``req_valid``, where it used to load them in every cycle. The
+enable comes from the tile's registered valid across the channel: the
+worst path into those gates has +239.9 ps of setup.
+
+With these gates alone the tile drew 2.263 mW (flow setup +27.0 ps). Gates on
+the spine's configuration registers, the dispenser's chunk range and the
+completion unit's drop counts were tried as well. The bench passed, but the
+cluster's setup fell to +8.3 ps, because the gated flops' clock arrived
+about 67 ps earlier on the ripple path into the finished count. They were
+left out.
+
+The data-hold candidates were looked at in the tables. The response
+broadcast buses are already gated, and their valid is high in every cycle of
+the workload, so holding them would save nothing. The allocator's memory
+request register (320 flops, 0.33 mW, ungated) was left as it is, because
+the channels are busy in nearly every cycle of the workload. That was read
+from the table and not measured. The lanes' operands draw 0.04 mW a lane.
+
+Clock trees and leakage
+-----------------------
+
+Record 024 gives the trees. On the baseline RTL they took the tile from
+2.663 to 2.306 mW and the cluster from 27.42 to 24.11 mW. Leakage recovery
+alone took the tile from 2.663 to 2.631 mW (leakage 0.169 to 0.148 mW) and
+kept sign-off's setup at +34.6 ps.
+
+Leakage at SS is 6.3% of the tile's baseline workload, 58% of it in SLVT
+cells, and 0.8% of the spine's own power. The stage therefore runs on the
+tile only (``LEAKAGE_RECOVERY = 1`` in its settings). It keeps 35 ps of
+setup and 7 ps of hold through every cell that it moves, its drivers, its
+loads and the registers that its clock pin reaches.
+
+Together
+--------
+
+The first tile with all three changes gave only +13.9 ps of setup in the
+flow. The worst path is the update buffer's one-cycle accumulate loop, from
+the ungated ``merge_forward`` register to the gated accumulator entries:
+
+.. code-block:: text
+
+   u_update_buffer.merge_forward[0] -> u_update_buffer.g_entry[4].accumulator_store[23]
+   launch clock 213.7 ps, capture clock 189.6 ps, ripple adder of FAx1 cells
+   3_cts  WNS 30.0 ps    4_route  WNS 9.4 ps    5_final  WNS 13.9 ps
+
+The routed slack fell 20 ps below the slack after the tree, so repair after
+global routing now keeps 20 ps in hand (``ROUTE_SETUP_MARGIN``). That gave
++31.6 ps routed and +35.2 ps final. A skew bound of 15 ps as well gave
++39.1 ps, but 446 tree buffers against 320 and more clock capacitance, so
+it was not taken.
+
+The cluster built on that tile gave +14.7 ps of setup at sign-off, on the
+memory response inputs into the configuration decoder. Each such input
+carried up to four hold buffers, from the hold margin of 20 ps that record
+024 set on top of the constraints' own 15 ps at the ports. Two builds were
+compared with sign-off's ``slack`` and ``electrical`` checks:
+
+.. list-table:: Cluster repair margins, sign-off at SS and FF
+   :header-rows: 1
+
+   * - Route setup margin, hold margin
+     - Setup
+     - Hold
+     - Top cells
+   * - 0 ps, 20 ps (first build)
+     - +14.7 ps
+     - +16.4 ps
+     - 25,355
+   * - 20 ps, 20 ps
+     - +45.3 ps
+     - +17.3 ps
+     - 27,778
+   * - 20 ps, 12 ps
+     - +62.3 ps
+     - +11.2 ps
+     - 23,595
+
+The last is the cluster's setting. Both levels were then built again at 8
+threads from the committed settings and gave the same figures.
+
+Sign-off of the integrated design
+---------------------------------
+
+Each level's whole sign-off was run with ``--record`` in the working tree
+(runs 045 and 046; the tile's figures landed in ``runs/signoff.csv`` with
+commit f2f9094). Both give SIGNOFF PASS with the timing goals as
+``[[goal]]`` entries.
+
+.. list-table:: Baseline against release 1.2, sign-off and own scripts
+   :header-rows: 1
+
+   * - Figure
+     - Tile, baseline
+     - Tile, 1.2
+     - Cluster, baseline
+     - Cluster, 1.2
+   * - setup at SS, hold at FF
+     - +34.6, +6.8 ps
+     - +44.4, +8.0 ps
+     - +62.2, +9.7 ps
+     - +62.3, +11.2 ps
+   * - flat timing, setup at SS, hold at FF
+     -
+     -
+     - +29.3, +6.4 ps
+     - +35.2, +8.7 ps
+   * - sustained workload
+     - 2.663 mW
+     - 1.883 mW
+     - 27.42 mW
+     - 20.29 mW
+   * - ring-loaded workload
+     - 2.666 mW
+     -
+     - 33.62 mW
+     - 26.6 mW
+   * - virus, and over the workload
+     - 5.401 mW, 2.029
+     - 4.786 mW, 2.542
+     - 61.13 mW, 2.229
+     - 55.13 mW, 2.717
+   * - static drop at the virus power
+     - 0.126%
+     - 0.155%
+     - 0.676%
+     - 0.814%
+   * - placed cells
+     - 22,203
+     - 22,189
+     - 24,268
+     - 23,603
+   * - mutants, control mutants
+     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
+     - 29 of 30, 19 of 20 (release 1.1.1)
+     - 28 of 30, 18 of 20
+
+The sustained workload falls by 29% in the tile and 26% in the cluster,
+against the goals of 2.40 and 24.5 mW. The virus falls less, because it
+keeps the gates open, so the ratio rises at both levels. The drop rises
+slightly because the grid is unchanged and the virus now concentrates in
+fewer cells. At 1.25 times the virus the two levels take 0.19% and 1.02%,
+1.21% in all against the specification's 3%.
+
+Survivors in sign-off's draws. In the tile, 4 (the reset term of a response
+port gate's enable inverted, so the gate stays open outside reset), 5 (as
+in release 1.1) and 102 (bit 17 of ``weight_address`` inverted, which was
+not analysed). In the cluster, 5 (bit 1 of one FIFO's occupancy sum stuck at
+0, not analysed), 6 (a FIFO entry gate's test enable held at 1, so the gate
+stays open), 93 (as in release 1.1) and 103 (the new flit gate's enable held
+at 1). Mutants 4, 6 and 103 change only when a clock gate opens, which no
+port shows. The flit gate's white-box check (``flit_gate_opens``) catches
+103 in ``make sim``, and no check covers 4 or 6. The new gates' mutant 99
+in the tile was proved to change no output. Both draws meet the
+specification's bars, so no row stands in ``tb/pending``.
