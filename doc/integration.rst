@@ -225,21 +225,21 @@ power, from the bumps, summed over the two levels. It is shared as follows.
    * - ``dae_tile``
      - 1.0%
      - 0.8%
-     - 0.126%
-     - 0.158%
+     - 0.155%
+     - 0.194%
    * - ``graph_cluster``, down to the tile pins
      - 2.0%
      - 1.6%
-     - 0.676%
-     - 0.845%
+     - 0.814%
+     - 1.018%
    * - sum
      - 3.0%
      -
      -
-     - 1.00%
+     - 1.21%
 
-These figures come from release 1.1's release run, whose virus drives tile 0
-at one gather a cycle. The worst drops of the cluster lie at the pass-through stages by the west
+These figures come from release 1.2's sign-off of each level (runs 045 and
+046), whose virus drives tile 0 at one gather a cycle. The worst drops of the cluster lie at the pass-through stages by the west
 and east edges, and those of the tile near its pin edge under the response
 ports (the power-integrity record in ``runs/``). The analysis is static, and
 the cluster's counts every tile at tile 0's virus power.
@@ -248,7 +248,8 @@ Power
 -----
 
 Sign-off's power at SS, 0.63 V and 100 C, on the final netlists and
-parasitics, with each run's own activity, from release 1.1's release run:
+parasitics, with each run's own activity, from release 1.2's sign-off of
+each level and ``make power-ratio`` on the same build (record 025):
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +259,13 @@ parasitics, with each run's own activity, from release 1.1's release run:
      - Virus
      - Ratio (at least 1.3)
    * - ``dae_tile`` (tile 0)
-     - 2.663 mW
-     - 5.401 mW
-     - 2.029
+     - 1.883 mW
+     - 4.786 mW
+     - 2.542
    * - ``graph_cluster``, tiles included
-     - 27.19 mW
-     - 60.10 mW
-     - 2.210
+     - 20.29 mW
+     - 55.13 mW
+     - 2.717
 
 The workload is the PageRank run at 4,000 edge updates per 1,000 cycles. The
 virus keeps tile 0 at its own limit of one gather a cycle, all four response channels busy with
@@ -278,8 +279,7 @@ then draw about 0.003 mW. For the chip's power budget, use the second
 sustained figure, which is the same workload with a random flit on the ring
 in every ``ring_clk`` cycle (bench run ``+test=workload
 +ring_load_percent=100``). It is reported beside the ratio and not held to
-1.3. Release 1.1's release run gave these figures (record 018 has the
-method):
+1.3. Release 1.2's build gave these figures (record 018 has the method):
 
 .. list-table::
    :header-rows: 1
@@ -289,13 +289,13 @@ method):
      - Virus, same measurement
      - Virus over the ring-loaded workload
    * - ``dae_tile`` (tile 0)
-     - 2.666 mW
-     - 5.401 mW
-     - 2.026
+     - 1.894 mW
+     - 4.786 mW
+     - 2.528
    * - ``graph_cluster``, tiles included
-     - 33.06 mW
-     - 60.10 mW
-     - 1.818
+     - 26.6 mW
+     - 55.13 mW
+     - 2.072
 
 On the release 1.0 layouts the ring load added 5.92 mW at the cluster, of
 which 5.59 mW was in the spine's pass-through stages and 0.29 mW in its
@@ -306,28 +306,38 @@ a level and fails when the ring-loaded figure cannot be measured.
 Known limits
 ------------
 
-- The cluster places 8 x 22,203 + 21,525 = 199,149 cells, fewer than the
+- The cluster places 8 x 22,189 + 23,603 = 201,115 cells, fewer than the
   236,000 of the plan, because the specified function needs no more logic
   at the largest gather queue (the plan, Size).
 - The spine's response flit registers load only with their valid, and the
   tiles' clock gates open only with their enables, which no port of the
   cluster shows. The bench checks both by white-box reference in ``make sim``,
-  and so it checks the invariants that the tile's four surviving mutants
-  (5, 19, 109 and 99) are argued on. ``make white-box-breaks`` shows each of
-  these checks failing on a broken copy. Sign-off's netlist and mutant runs
-  cannot see those names, so there they are not checked, and mutants 4 and
-  93 of the cluster and the tile's four stay survivors in sign-off's draw.
-  No tool proves the four invariants. Two branches of the access unit are
-  not reached by the bench.
+  and so it checks the invariants that the tile's surviving mutants are
+  argued on, and that each of release 1.2's clock gates opens only when its
+  group loads. ``make white-box-breaks`` shows each of these checks failing
+  on a broken copy. Sign-off's netlist and mutant runs cannot see those
+  names. In its draws the tile keeps survivors 4, 5 and 102 and the cluster
+  5, 6, 93 and 103. Mutants 4, 6 and 103 only hold a clock gate open, and
+  no check of ``make sim`` covers 4 (a response port gate) or 6 (a request
+  FIFO gate's test enable). Mutants 102 (a weight address bit) and the
+  cluster's 5 (a FIFO occupancy bit) were not analysed. No tool proves the
+  invariants. Three branches of the access unit and one of the offset
+  prefetch are not reached by the bench.
 - The protocol models leave the spine's waiting count and the cycles of the
-  request credit loop out, so the ECO's shorter loop is checked by the
+  request credit loop out, so release 1.1's shorter loop is checked by the
   bench's lone-tile rate and the request FIFO's assertions, not by a model
   (Protocol models, section Request-loop ECO of release 1.1).
-- Some registers still take a clock while idle: the offset prefetch
-  registers, the update buffer's counts and changed word (about 0.2 mW of
-  the tile's workload), and the free slot of each request FIFO in the spine.
-- Hold at FF has +6.8 ps left in the tile and +8.7 ps in the cluster, after
-  8 ps of uncertainty. Flat timing across both levels is checked by the
+- Registers that still take a clock in every cycle: in the tile about 300
+  flops in small groups (the gather queues' select, reserved and ready
+  flags, the update buffer's hit flags), whose values change often or whose
+  enables would come from deep logic; in the spine the allocator's memory
+  request register (320 flops), the configuration registers and the
+  dispenser's and completion unit's counts. Gates on the last three cost
+  the cluster its setup margin (record 025).
+- The spine's leakage rose from 0.22 to 0.33 mW because its repair uses
+  more SLVT cells (6.6%). Leakage recovery runs on the tile only.
+- Hold at FF has +8.0 ps left in the tile and +11.2 ps in the cluster, and
+  flat timing +8.7 ps, after 8 ps of uncertainty. Flat timing across both levels is checked by the
   project's own script.
 - The drop analysis is static. There is no dynamic drop or electromigration
   check, since the kit's technology LEF has no current limits.

@@ -210,6 +210,57 @@ slightly because the grid is unchanged and the virus now concentrates in
 fewer cells. At 1.25 times the virus the two levels take 0.19% and 1.02%,
 1.21% in all against the specification's 3%.
 
+.. list-table:: Where the workload's power went, SS, mW (``make power-table``)
+   :header-rows: 1
+
+   * - Part
+     - Tile, baseline
+     - Tile, 1.2
+     - Spine, baseline
+     - Spine, 1.2
+   * - logic and registers of the units, clock pins aside
+     - 0.587
+     - 0.565
+     - 2.643
+     - 2.412
+   * - clock tree buffers and inverters
+     - 0.361
+     - 0.164
+     - 0.763
+     - 0.465
+   * - clock gates
+     - 0.360
+     - 0.212
+     - 0.256
+     - 0.112
+   * - clock wire
+     - 0.128
+     - 0.094
+     - 0.347
+     - 0.290
+   * - flops' clock pins
+     - 1.058
+     - 0.726
+     - 1.895
+     - 1.614
+   * - leakage
+     - 0.169 (6.3%)
+     - 0.122 (6.5%)
+     - 0.219
+     - 0.332
+   * - total
+     - 2.663
+     - 1.883
+     - 6.12 (of 27.42)
+     - 5.22 (of 20.29)
+
+In the tile a flop's clock pin costs about 0.96 uW in every cycle that its
+clock runs, so the flops' clock pins fell with the gates, and the tree fell
+with the smaller gates and fewer always-clocked buffers. The spine's
+leakage rose, because its repair now uses more SLVT cells (6.6% of its
+cells against 4.0%). Leakage recovery was not run on the spine, whose own
+leakage is 1.6% of the cluster's workload.
+
 Survivors in sign-off's draws. In the tile, 4 (the reset term of a response
 port gate's enable inverted, so the gate stays open outside reset), 5 (as
 in release 1.1) and 102 (bit 17 of ``weight_address`` inverted, which was

@@ -12,14 +12,16 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.1.1 is the last signed-off release** (commit e260196).
-The main line now holds the work toward release 1.2, a power recovery of
-the sustained workload at both levels. The request-loop change of release
-1.1 now stands in the RTL, the cluster is laid out again from it and signs
-off under its own level name (`graph_cluster`), and the ECO stage is gone.
-The laid-out baseline matches release 1.1 (tile +34.6 / +6.8 ps, 2.663 mW
-in the workload; flat timing +29.3 / +6.4 ps). No figure in the table
-below comes from the main line yet; the table is release 1.1.1's.
+**Status: release 1.2, a power recovery, is built and signed off in the
+working tree; its release run is in progress.** Release 1.1.1 (commit
+e260196) is the last release with a clean release run. On commit 4c3b4d5
+each level's whole sign-off gives SIGNOFF PASS (runs 045 and 046), and the
+sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the cluster,
+against 2.663 and 27.42 mW on the same design before the work (record 023)
+and the release's goals of 2.40 and 24.5 mW. Setup, hold, flat timing, drop
+and the virus ratio all stay within the release's goals. The release run of
+4c3b4d5 from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has
+not ended at this commit, so 1.2 is not yet released.
 
 ## Releases
 
@@ -28,83 +30,91 @@ below comes from the main line yet; the table is release 1.1.1's.
 | 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
 | 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
+| 1.2 | 4c3b4d5 (release run in progress) | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW | SIGNOFF PASS (run 045, working tree) | SIGNOFF PASS (run 046, working tree) |
 
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure comes from release 1.1.1's release run (runs 036 and 037 in
-`runs/runs.csv`, record `runs/022_release_1_1_1.rst`, from commit e260196)
-unless the last column names another run. The records in `runs/` give the
-reports behind them.
+Every figure of release 1.2 comes from the whole sign-off of each level in
+the working tree on commit 4c3b4d5's design (runs 045 and 046 in
+`runs/runs.csv`, record `runs/025_power_recovery.rst`) and the project's own
+scripts on the same build, unless the last column names another run. The
+column "1.1" gives release 1.1.1's release run (record 022) where the figure
+moved.
 
-| Target | Specification | Tile | Cluster | Run |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +34.6 ps | +58.5 ps | release |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +58.5 ps above) | release |
-| Hold at FF | 8 ps uncertainty | +6.8 ps | +8.7 ps | release |
-| Flat timing across both levels (own script) | no negative slack | | setup +29.3 ps, hold +6.4 ps at FF | release, own checks |
-| Placed cells | about 236,000 in all | 22,203 (19,858 after synthesis) | 21,525 (11,863); 8 x 22,203 + 21,525 = 199,149 in all | release, own checks |
-| Outline and utilization | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 58.2% | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | release |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | release |
-| SLVT share of cells (own script) | under 32% | 3.9% | 3.7% | release, own checks |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | release |
-| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 (release 1.0: 857) | release, 016 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.126% | 0.676% | release |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.158% | 0.845%, sum 1.00% | release (static drop scaled by 1.25) |
-| Virus over sustained power (own script) | at least 1.3 | 2.029 (5.401 over 2.663 mW) | 2.210 (60.10 over 27.19 mW) | release, own checks |
-| Virus over the ring-loaded sustained power (own script) | reported | 2.026 (over 2.666 mW) | 1.818 (over 33.06 mW) | release, own checks |
-| Scan chains of at most 400 flops (own script) | shift through every chain | 16 chains pass | 142 chains pass | release, own checks |
-| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | release |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 18 of 20 | 29 of 30, 19 of 20 | release |
-| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.3% | release |
-| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | release |
+| Target | Specification | Tile | Cluster | 1.1 (tile, cluster) | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty; release goal +25 ps | +44.4 ps | +62.3 ps | +34.6, +58.5 ps | 045, 046 |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +62.3 ps above) | | 046 |
+| Hold at FF | 8 ps uncertainty; release goal +5 ps | +8.0 ps | +11.2 ps | +6.8, +8.7 ps | 045, 046 |
+| Flat timing across both levels (own script) | release goals +25 ps setup, +5 ps hold | | setup +35.2 ps, hold +8.7 ps at FF | +29.3, +6.4 ps | own script on 046's build |
+| Sustained workload power at SS (own script) | release goals 2.40 and 24.5 mW | 1.883 mW | 20.29 mW | 2.663, 27.19 mW | own script on 045/046's builds |
+| Ring-loaded sustained power (own script) | release goal at most 33.06 mW at the cluster | 1.894 mW | 26.6 mW | 2.666, 33.06 mW | same |
+| Virus over sustained power (own script) | at least 1.3 | 2.542 (4.786 over 1.883 mW) | 2.717 (55.13 over 20.29 mW) | 2.029, 2.210 | same |
+| Leakage share of the workload at SS | reported | 6.5% | 1.6% of the cluster (the spine's own) | 6.3% (tile) | same |
+| Placed cells | about 236,000 in all | 22,189 (19,839 after synthesis) | 23,603 (11,837); 8 x 22,189 + 23,603 = 201,115 in all | 199,149 in all | 045, 046 |
+| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2) | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | same | 045, 046 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | same | 045, 046 |
+| SLVT share of cells (own script) | under 32% | 2.5% | 6.6% | 3.9, 3.7% | own script |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | 4,000 | 046 |
+| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 | 1,000 | 046 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.155% | 0.814% | 0.126, 0.676% | 045, 046 |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.194% | 1.018%, sum 1.21% | sum 1.00% | 045, 046 (scaled by 1.25) |
+| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | 0 | 045, 046 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28/30 18/20, 29/30 19/20 | 045, 046 |
+| Coverage | 90% of lines and branches | 100%, 98.2% | 100%, 98.7% | 100/99.1, 100/99.3% | 045, 046 |
+| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | PASS, PASS | 045, 046 |
+
+## Release 1.2
+
+- The request-loop change of release 1.1 now stands in `rtl/`. The ECO
+  stage, its patch and its sign-off configuration are gone, and the cluster
+  is laid out from the RTL and signed off as `graph_cluster`, with the tile
+  as a hardened partition. The folded design's first layout is the baseline
+  of the power work: it matches release 1.1 (record 023).
+- Clock gates now stop the idle register groups that the unit power table
+  named: the offset prefetch's frontier bits, vertex records and row-offset
+  address, the update buffer's gather counts, the changed word, the gather
+  queues' weight flags and the request flit register in the tile, and the
+  free slot of each request FIFO in the spine. Each gate goes through the
+  clock gate wrapper with the reset in its enable, and each has a white-box
+  check in `make sim` that `make white-box-breaks` shows failing on a copy
+  whose gate is held open (`tb/README.rst`). Equivalence is proved at both
+  levels.
+- The clock trees are built for power (`runs/024_clock_trees_for_power.rst`):
+  no DC-family gates, each gate at its registers' centroid before the tree
+  is built, and leaves aiming at 45 ps. `make clock-tree-report` gives the
+  tree's buffers, levels, insertion delay and skew, and the capacitance
+  above and below the gates.
+- Leakage recovery (`make leakage`) moves the tile's cells with at least
+  35 ps of setup and 7 ps of hold to the high threshold after routing.
+- The power table splits the clock network into tree cells, clock gates,
+  wire and the flops' clock pins, and gives each gate's open share and the
+  leakage by threshold. `make power-ratio` holds the release's power goals
+  and fails when one is missed.
+- Timing margins were kept by repair after global routing with 20 ps of
+  setup in hand at both levels, and a cluster hold margin of 12 ps ahead of
+  routing (record 025).
+- The bench is unchanged: `tb/` equals release 1.1.1's and is in the lock.
+- Open: the release run of 4c3b4d5 has not ended, and `make handoff` has not
+  been run on it. In sign-off's draws the tile keeps survivors 4, 5 and 102
+  and the cluster 5, 6, 93 and 103. Mutants 4, 6 and 103 hold a clock gate
+  open, which no port shows. `make sim` catches 103 by the flit gate's
+  check, and no check covers 4 or 6. Mutants 102 and the cluster's 5 were not
+  analysed. The integration notes list the known limits.
 
 ## Release 1.1.1
 
-- Signed off: both levels, with every check of sign-off and the release bars,
-  and all 19 own checks (floorplan and scan targets, SLVT share, scan shift,
-  four-state outputs, flat timing, placed cells, virus ratio on both
-  sustained runs, unit power, SAIF activity, IR maps and hot spots) in the
-  same run, which ended with status 0. `make handoff` passed on its build.
-- Same design as release 1.1: `make tile-compare` and `make cluster-compare`
-  find the release run's netlists, DEF, LEF, parasitics and Liberty views
-  byte for byte equal to those of release 1.1's release run, and its GDS of
-  the same geometry, at both levels (`runs/022_release_1_1_1.rst`).
-- The ECO of release 1.1 (`runs/016_request_loop_eco.rst`, in that commit): the RTL
-  patch makes the allocator count a tile's request from the edge that writes
-  it into its FIFO, so the request credit loop is 6 cycles against 6 places.
-  The layout script edits release 1.0's routed cluster (8 inverters and 8
-  cloned cells added, 59 cells reconnected in place, 40 nets routed again,
-  nothing moved or removed), and its sign-off configuration holds the start
-  layout frozen.
-- The bench: `tb/` holds release 1.1's bench, and `make sim`, CI, sign-off's
-  bench, mutant and coverage runs and the power runs all read it, against
-  the ECO's patched spine. The config run now sends a stray response to
-  every tile on every channel, which catches the ECO draw's survivor 28
-  (review row M28). The bench's figures are unchanged, and were recorded
-  again (runs 034 and 035).
-- The tile's survivors 5, 19, 109 and 99: the invariants that they are argued
-  on are white-box checks of `make sim` in every tile, and `make
-  white-box-breaks` shows each failing on a broken copy of the design
-  (`runs/021_white_box_invariants.rst`, review rows M5, M19 and M99). They
-  are not proved by a tool, and sign-off's draw still counts them.
-- The protocol models ran on release 1.1 and pass, with all thirteen
-  deliberate counterexamples (`runs/020_models_1_1_1.rst`). The models
-  document says why the ECO does not reach the link model, which leaves the
-  spine's waiting count out. `make model` stays outside CI, because the
-  project's requirements keep it there and its four minutes would bring CI near its
-  20-minute aim.
-- Open: nothing stands in `signoff/pending`. In sign-off's draw the cluster
-  keeps survivors 4 and 93 and the tile keeps 5, 19, 109 and 99, all caught
-  or guarded only by the white-box checks of `make sim`, since sign-off's
-  netlist runs cannot see the names. The known limits are listed in the
-  integration notes: the cluster places 199,149 cells against about 236,000
-  planned (the plan, Size), some idle registers still take a clock, and the
-  drop analysis is static, with no dynamic drop or electromigration check.
-  The lock check gives N/A in a clone with no locked copy beside it.
-- Not judged in the release run: nothing. The clean checkout stood beside
-  the locked limits, so the lock check ran and passed at both levels.
+Release 1.1.1 (e260196) signed off both levels with the release bars and all
+19 own checks in one clean run, on release 1.1's netlists and layouts
+unchanged (`runs/022_release_1_1_1.rst`). It made `tb/` release 1.1's bench,
+caught the ECO draw's survivor 28 with a stray response on every channel,
+added the white-box checks behind the tile's survivors 5, 19, 109 and 99
+(`runs/021_white_box_invariants.rst`), and ran the protocol models on
+release 1.1 (`runs/020_models_1_1_1.rst`). Release 1.1 had applied the
+request-loop change as an ECO on release 1.0's routed cluster
+(`runs/016_request_loop_eco.rst`).
 
 The hand-off views are built by `make handoff` after `make signoff` (the
 integration notes list them).
@@ -119,6 +129,7 @@ beside the locked limits, with an empty `build/`:
 | 1.0 | `git checkout 1839c00 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | `git checkout 4c3b4d5 && make signoff SIGNOFF_FLAGS=--release` |
 
 At head the cluster is laid out from the RTL, which holds release 1.1's
 request-loop change, so release 1.0's and 1.1's layouts are rebuilt only
@@ -140,12 +151,13 @@ outlive the checkout. The test command, which CI runs, is:
 | `make sim` | every testbench run in the two-state and the four-state simulator, with the white-box checks |
 | `make white-box-breaks` | fails each white-box check of the bench once on a broken copy of the sources, and passes the unbroken copy |
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
-| `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage |
+| `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage, with leakage recovery after routing (`make leakage`) |
+| `make clock-tree-report BLOCK=dae_tile` | the tile's clock tree on its final layout: buffers, levels, insertion delay, skew, and the capacitance above and below the gates (`make -f flow/graph_cluster/stages.mk clock-tree-report` for the cluster) |
 | `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views |
 | `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
 | `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
 | `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs, the power of each unit, SAIF activity, IR maps and hot spots |
+| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs and the release's power goals, the power of each unit with the clock network's parts, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
 | `make ci` | lock, design and bench checks with mutants and coverage of the cluster; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
