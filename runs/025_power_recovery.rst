@@ -261,6 +261,58 @@ leakage rose, because its repair now uses more SLVT cells (6.6% of its
 cells against 4.0%). Leakage recovery was not run on the spine, whose own
 leakage is 1.6% of the cluster's workload.
 
+Worst paths at sign-off, func mode:
+
+.. code-block:: text
+
+   dae_tile       setup SS  +44.4 ps  kernel[1] -> u_access_unit.write_base[22]
+   dae_tile       hold  FF   +8.0 ps  lane 0 gather queue entry 9 -> entry 13 value_store[12] (scan shift path)
+   graph_cluster  setup SS  +62.3 ps  mem0_rsp_flit[46] -> u_spine.u_response.tile_rsp_valid[7]
+   graph_cluster  hold  FF  +11.2 ps  request FIFO 2 entry 3 -> entry 4 (scan shift path)
+
+.. list-table:: Final clock trees, slow corner, extracted (``make clock-tree-report``)
+   :header-rows: 1
+
+   * - Figure
+     - Tile, baseline
+     - Tile, 1.2
+     - Cluster clk, baseline
+     - Cluster clk, 1.2
+   * - tree buffers (above, below the gates)
+     - 396 (96, 300)
+     - 320 (50, 270)
+     - 589 (157, 432)
+     - 455 (100, 355)
+   * - net capacitance above, below the gates
+     - 1,218, 3,985 fF
+     - 642, 4,018 fF
+     - 1,480, 3,792 fF
+     - 1,160, 3,382 fF
+   * - levels to the registers
+     - 5 to 6
+     - 4 to 5
+     - 10 to 11
+     - 8 to 10
+   * - insertion delay at the registers (least, mean, most)
+     - 243, 257, 266 ps
+     - 208, 230, 253 ps
+     - 452, 466, 483 ps
+     - 514, 550, 572 ps
+   * - skew at the registers
+     - 23.1 ps
+     - 44.4 ps
+     - 31.0 ps
+     - 57.7 ps
+
+The tile's tree lost 46 of its 96 always-clocked buffers and half of its
+always-switching capacitance. Its skew grew, because gated branches and
+free ones are balanced only coarsely, and the accumulate loop's capture
+clock arrives 24 ps before its launch clock. The cluster's registers sit
+further down the tree than before, since the tiles' clock pins arrive at
+280 ps and the spine's registers at their own depth. Sign-off's clock slew
+and port skew rules pass at both levels. The layout pictures in
+``doc/pictures`` were drawn from these layouts.
+
 Survivors in sign-off's draws. In the tile, 4 (the reset term of a response
 port gate's enable inverted, so the gate stays open outside reset), 5 (as
 in release 1.1) and 102 (bit 17 of ``weight_address`` inverted, which was
