@@ -196,9 +196,21 @@ are gated by their write enables. So are the tile's input registers for
 response flits, chunk indices and configuration data, which load only with
 their valid, because the spine drives those buses to all eight tiles. The
 gather queue's age bits and update-buffer indices are clocked only with a
-reservation, and the update buffer's vertex fields only with an allocation. Valid, ready, count and last-issued bits sit
-on ungated flops, and every gate's enable includes the reset, so reset reaches
+reservation, and the update buffer's vertex fields only with an allocation.
+From release 1.2 the offset prefetch's frontier bits, vertex records and
+row-offset address, the update buffer's gather counts (one gate per entry),
+the changed word, the gather queues' weight flags and the tile's request
+flit register are gated too, and each spine request FIFO loads its free slot
+only with the tile's ``req_valid``. Other valid, ready and count bits sit on
+ungated flops, and every gate's enable includes the reset, so reset reaches
 every flop.
+
+The trees are built for power. No clock gate of the DC family is used,
+because its clock pin loads the ungated tree with 5.56 fF against 2.06 fF,
+each gate is placed at the centroid of its registers before the tree is
+built, so that the buffers below it stop with it, and the leaves aim at a
+45 ps slew at SS, about 29 ps at the typical corner against sign-off's 60 ps
+clock pin limit.
 
 Scan
 ----
@@ -377,32 +389,31 @@ placed cells of both final layouts, fill, decap and taps aside:
      - 5,186
      - 46,266
    * - clock gates
-     - 119
+     - 134
      - 54
-     - 1,006
+     - 1,126
    * - logic
-     - 12,265
-     - 4,817
-     - 102,937
+     - 12,290
+     - 4,837
+     - 103,157
    * - buffers and inverters
-     - 4,681
-     - 11,460
-     - 48,908
+     - 4,627
+     - 13,518
+     - 50,534
    * - tie cells
      - 3
      - 8
      - 32
    * - placed
-     - 22,203
-     - 21,525
-     - 199,149
+     - 22,189
+     - 23,603
+     - 201,115
 
-The top's column is the layout after the release 1.1 ECO, which added 8
-inverters and 8 cloned cells to release 1.0's 21,509.
-The whole cluster is 8 x 22,203 + 21,525 = 199,149 cells, 84% of the plan.
+These are release 1.2's layouts. The whole cluster is 8 x 22,189 + 23,603 =
+201,115 cells, 85% of the plan.
 The tile is smaller than its estimate because the function that the
 interface specification defines needs no more logic, and ``GATHER_DEPTH``,
 the one parameter meant to move the size, is already at its maximum of 16.
-The top holds more than the spine's estimate, because 11,460 of its cells are
+The top holds more than the spine's estimate, because 13,518 of its cells are
 buffers and inverters on the long wires between the tiles, the spine and the
 ports. No logic is added to reach the planned figure.
