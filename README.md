@@ -12,16 +12,19 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.2, a power recovery, is built and signed off in the
-working tree; its release run is in progress.** Release 1.1.1 (commit
-e260196) is the last release with a clean release run. On commit 4c3b4d5
-each level's whole sign-off gives SIGNOFF PASS (runs 045 and 046), and the
-sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the cluster,
-against 2.663 and 27.42 mW on the same design before the work (record 023)
-and the release's goals of 2.40 and 24.5 mW. Setup, hold, flat timing, drop
-and the virus ratio all stay within the release's goals. The release run of
-4c3b4d5 from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has
-not ended at this commit, so 1.2 is not yet released.
+**Status: release 1.2, a power recovery, is signed off at both levels; its
+release run's own checks are still running at this commit.** One `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4c3b4d5,
+beside the locked limits and with an empty `build/`, gave SIGNOFF PASS at
+`dae_tile` and at `graph_cluster` with the release bars (runs 047 and 048),
+with the same figures as the working tree's sign-off (runs 045 and 046).
+The sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the
+cluster, against 2.663 and 27.42 mW on the same design before the work
+(record 023) and the release's goals of 2.40 and 24.5 mW. The project's own
+checks of that run (flat timing, power goals, scan, SAIF, IR maps) had not
+all ended when this commit was made, and `make handoff` had not run, so the
+release's "one clean run" criterion is not yet shown. Later commits change
+only documents and records.
 
 ## Releases
 
@@ -30,7 +33,7 @@ not ended at this commit, so 1.2 is not yet released.
 | 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
 | 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
-| 1.2 | 4c3b4d5 (release run in progress) | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW | SIGNOFF PASS (run 045, working tree) | SIGNOFF PASS (run 046, working tree) |
+| 1.2 | 4c3b4d5 (own checks of the release run still running) | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW | SIGNOFF PASS (release run 047) | SIGNOFF PASS (release run 048) |
 
 The repository holds no release tags: a release is named by its commit.
 
@@ -97,8 +100,8 @@ moved.
   setup in hand at both levels, and a cluster hold margin of 12 ps ahead of
   routing (record 025).
 - The bench is unchanged: `tb/` equals release 1.1.1's and is in the lock.
-- Open: the release run of 4c3b4d5 has not ended, and `make handoff` has not
-  been run on it. In sign-off's draws the tile keeps survivors 4, 5 and 102
+- Open: the own checks of the release run of 4c3b4d5 had not ended at this
+  commit, and `make handoff` had not been run on it. In sign-off's draws the tile keeps survivors 4, 5 and 102
   and the cluster 5, 6, 93 and 103. Mutants 4, 6 and 103 hold a clock gate
   open, which no port shows. `make sim` catches 103 by the flit gate's
   check, and no check covers 4 or 6. Mutants 102 and the cluster's 5 were not
