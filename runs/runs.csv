@@ -46,4 +46,4 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 045,6629c9d,dae_tile,integrated tile (gates; power trees; leakage recovery; route setup margin 20 ps): whole sign-off with --record,44.4,0.0,8.0,0,0,,22189,025_power_recovery.rst (SIGNOFF PASS; workload 1.883 mW; virus 4.786 mW; mutants 28 of 30 and 19 of 20)
 046,684f057,graph_cluster,integrated cluster (route setup margin 20 ps; hold margin 12 ps): whole sign-off with --record,62.3,0.0,11.2,0,0,,23603,025_power_recovery.rst (SIGNOFF PASS; workload 20.29 mW; ring-loaded 26.6 mW; virus 55.13 mW; flat timing +35.2 / +8.7 ps)
 047,4c3b4d5,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),44.4,0.0,8.0,0,0,3887,22189,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_dae_tile.txt)
-048,4c3b4d5,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
+048,4c3b4d5,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,3918,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
