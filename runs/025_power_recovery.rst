@@ -254,6 +254,17 @@ fewer cells. At 1.25 times the virus the two levels take 0.19% and 1.02%,
      - 6.12 (of 27.42)
      - 5.22 (of 20.29)
 
+Gate open shares and idle groups come from ``gates.csv`` and ``idle.csv``
+beside the unit table. Weighted by the flops behind them, the tile's gates
+are open in 6.7% of the workload's cycles and 15.9% of the virus's (5.9% and
+14.5% on the baseline), and 91 of its 134 gates never open in the workload
+window. The spine's gates are open in 11.3% and 18.3% (16.7% and 30.5%). The
+groups that still draw the most while idle are the tile's weight address
+(32 flops behind the walker gate, 0.015 mW) and the spine's FIFO entries
+(3,552 flops, 0.34 mW against 0.65 mW), its completion drop counts (64
+ungated flops, 0.061 mW) and its configuration's done address (32 ungated
+flops, 0.031 mW).
+
 In the tile a flop's clock pin costs about 0.96 uW in every cycle that its
 clock runs, so the flops' clock pins fell with the gates, and the tree fell
 with the smaller gates and fewer always-clocked buffers. The spine's
