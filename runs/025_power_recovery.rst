@@ -328,10 +328,18 @@ Survivors in sign-off's draws. In the tile, 4 (the reset term of a response
 port gate's enable inverted, so the gate stays open outside reset), 5 (as
 in release 1.1) and 102 (bit 17 of ``weight_address`` inverted, which was
 not analysed). In the cluster, 5 (bit 1 of one FIFO's occupancy sum stuck at
-0, not analysed), 6 (a FIFO entry gate's test enable held at 1, so the gate
-stays open), 93 (as in release 1.1) and 103 (the new flit gate's enable held
-at 1). Mutants 4, 6 and 103 change only when a clock gate opens, which no
-port shows. The flit gate's white-box check (``flit_gate_opens``) catches
-103 in ``make sim``, and no check covers 4 or 6. The new gates' mutant 99
-in the tile was proved to change no output. Both draws meet the
-specification's bars, so no row stands in ``tb/pending``.
+0, not analysed), 6, 93 (as in release 1.1) and 103 (the new flit gate's
+enable stuck at 1). Sign-off's table names mutant 6 by the net
+``u_spine.g_tile[0].u_req_fifo.g_entry[0].u_gate.test_enable``, but the
+mutated netlist that it simulates (``mutants/mutated.v``) puts the change on
+the SE pin of tile 1's access-unit chunk gate alone, whose test enable that
+net feeds once the design is flat: that gate stays open. Mutants 4, 6 and
+103 change only when a clock gate opens, which no port shows. In ``make
+sim``, the flit gate's check (``flit_gate_opens``) catches 103, and the
+locked bench's chunk gate check catches the break that equals 6 (tile 1's
+chunk gate test enable held at 1, in ``make white-box-breaks``). No check
+covers the response port gates, so nothing catches 4. The new gates' mutant
+99 in the tile was proved to change no output. Both draws meet the
+specification's bars. ``tb/pending`` lists 103, the survivor in a new gate,
+and 4, as the project's own rows (keys that name no sign-off check), with
+what each changes.

@@ -104,8 +104,9 @@ moved.
   commit, and `make handoff` had not been run on it. In sign-off's draws the tile keeps survivors 4, 5 and 102
   and the cluster 5, 6, 93 and 103. Mutants 4, 6 and 103 hold a clock gate
   open, which no port shows. `make sim` catches 103 by the flit gate's
-  check, and no check covers 4 or 6. Mutants 102 and the cluster's 5 were not
-  analysed. The integration notes list the known limits.
+  check and the break that equals 6 by the chunk gate's check; no check
+  covers 4 (a response port gate). `tb/pending` lists 103 and 4 with what
+  each changes. Mutants 102 and the cluster's 5 were not analysed. The integration notes list the known limits.
 
 ## Release 1.1.1
 
