@@ -317,11 +317,15 @@ Known limits
   group loads. ``make white-box-breaks`` shows each of these checks failing
   on a broken copy. Sign-off's netlist and mutant runs cannot see those
   names. In its draws the tile keeps survivors 4, 5 and 102 and the cluster
-  5, 6, 93 and 103. Mutants 4, 6 and 103 only hold a clock gate open, and
-  no check of ``make sim`` covers 4 (a response port gate) or 6 (a request
-  FIFO gate's test enable). Mutants 102 (a weight address bit) and the
-  cluster's 5 (a FIFO occupancy bit) were not analysed. No tool proves the
-  invariants. Three branches of the access unit and one of the offset
+  5, 6, 93 and 103. Mutants 4, 6 and 103 only hold a clock gate open.
+  ``make sim`` catches 103 by the flit gate's check and the break that equals
+  6 (tile 1's chunk gate test enable) by the chunk gate's check, and no
+  check covers 4 (a response port gate). ``tb/pending`` lists 103 and 4.
+  Mutant 102 (a weight address bit) never reaches a weight read, because the
+  register reloads its own output at each gather grant, and the cluster's 5
+  (a FIFO occupancy bit) changes only the full flag, which no tile reaches
+  while it keeps its credits. Both were shown by probe simulation, not by
+  proof. No tool proves the invariants. Three branches of the access unit and one of the offset
   prefetch are not reached by the bench.
 - The protocol models leave the spine's waiting count and the cycles of the
   request credit loop out, so release 1.1's shorter loop is checked by the

@@ -326,10 +326,9 @@ and port skew rules pass at both levels. The layout pictures in
 
 Survivors in sign-off's draws. In the tile, 4 (the reset term of a response
 port gate's enable inverted, so the gate stays open outside reset), 5 (as
-in release 1.1) and 102 (bit 17 of ``weight_address`` inverted, which was
-not analysed). In the cluster, 5 (bit 1 of one FIFO's occupancy sum stuck at
-0, not analysed), 6, 93 (as in release 1.1) and 103 (the new flit gate's
-enable stuck at 1). Sign-off's table names mutant 6 by the net
+in release 1.1) and 102 (bit 17 of ``weight_address`` inverted). In the
+cluster, 5 (bit 1 of tile 2's request FIFO occupancy sum stuck at 0), 6, 93
+(as in release 1.1) and 103 (the new flit gate's enable stuck at 1). Sign-off's table names mutant 6 by the net
 ``u_spine.g_tile[0].u_req_fifo.g_entry[0].u_gate.test_enable``, but the
 mutated netlist that it simulates (``mutants/mutated.v``) puts the change on
 the SE pin of tile 1's access-unit chunk gate alone, whose test enable that
@@ -343,3 +342,27 @@ covers the response port gates, so nothing catches 4. The new gates' mutant
 specification's bars. ``tb/pending`` lists 103, the survivor in a new gate,
 and 4, as the project's own rows (keys that name no sign-off check), with
 what each changes.
+
+Mutants 102 and 5 were analysed with probe simulations of sign-off's own
+compiled benches on the tile's and cluster's runs of the earlier whole
+sign-off (build of runs 045 and 046), with and without each mutant. All
+twelve runs pass with either mutant on, and their logs equal those without
+it. Sign-off's bounded proof gave no answer for either.
+
+* 102: ``weight_address`` sits behind the walker clock gate, which opens at a
+  gather grant too, when the register reloads its own output. The inverted
+  output is therefore inverted again at every gather grant, and every
+  weight read leaves one gather grant after the last load (the rule that
+  the white-box check ``weight_read_follows_gather`` holds). The probe
+  counted 5,375 weight reads in the directed, random and config runs and
+  found no cycle in which the mutated address was on the flit while
+  ``weight_phase`` was high, in any tile. The weight reads at the memory
+  network were identical with and without the mutant. No test at the ports
+  can catch it.
+* Cluster 5: the occupancy sum feeds only the FIFO's ``full`` flag and its
+  count, and the stuck bit can only keep ``full`` low. Every FIFO did reach
+  its depth of 6 (tile 2's was full for 278 cycles in the directed run), but
+  a request arrived at a full FIFO in no run, because each tile holds 6
+  credits. Only a spine-level bench that breaks the credit rule, or the
+  FIFO's ``occupancy_limit`` assertion (not in sign-off's mutated netlist),
+  would show it.

@@ -106,7 +106,11 @@ moved.
   open, which no port shows. `make sim` catches 103 by the flit gate's
   check and the break that equals 6 by the chunk gate's check; no check
   covers 4 (a response port gate). `tb/pending` lists 103 and 4 with what
-  each changes. Mutants 102 and the cluster's 5 were not analysed. The integration notes list the known limits.
+  each changes. Probe simulations showed that 102 (a weight address bit)
+  never reaches a weight read, because the register reloads its own output
+  at each gather grant, and that the cluster's 5 (a FIFO occupancy bit) only
+  changes the full flag, which no tile can reach while it keeps its credits
+  (record 025). The integration notes list the known limits.
 
 ## Release 1.1.1
 
