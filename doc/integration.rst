@@ -238,9 +238,10 @@ power, from the bumps, summed over the two levels. It is shared as follows.
      -
      - 1.21%
 
-These figures come from release 1.2's sign-off of each level (runs 045 and
-046), whose virus drives tile 0 at one gather a cycle. The worst drops of the cluster lie at the pass-through stages by the west
-and east edges, and those of the tile near its pin edge under the response
+These figures come from release 1.2's release run (runs 049 and 050, equal
+to the working tree's runs 045 and 046), whose virus drives tile 0 at one
+gather a cycle. The worst drops of the cluster lie at the pass-through
+stages by the west and east edges, and those of the tile near its pin edge under the response
 ports (the power-integrity record in ``runs/``). The analysis is static, and
 the cluster's counts every tile at tile 0's virus power.
 

@@ -366,3 +366,50 @@ it. Sign-off's bounded proof gave no answer for either.
   credits. Only a spine-level bench that breaks the credit rule, or the
   FIFO's ``occupancy_limit`` assertion (not in sign-off's mutated netlist),
   would show it.
+
+Release run
+-----------
+
+The release was run from a clean clone of commit 70359f9 beside the locked
+limits, with an empty ``build/``, by ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=8`` (runs 049 and 050). It took 180 minutes and ended with
+status 0. An earlier release run of 4c3b4d5 (runs 047 and 048) gave the same
+sign-off figures, but it was stopped with 14 of the 19 own checks passed
+and none failed. The only change between the two commits that a run reads
+is ``tb/pending``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS graph_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks: failed: none
+   19 passed, 0 failed
+   signoff: dae_tile: PASS
+   signoff: graph_cluster: PASS
+
+Every figure equals that of runs 045 and 046 in the tables above, and the
+survivors are the same. The power goals were judged by the own checks
+(``power-ratio: graph_cluster: workload 20.29 mW against the goal of at most
+24.5 mW: passed``, and 26.6 mW ring-loaded against 33.06 mW). Flat timing
+gave +35.2 ps of setup at SS and +8.7 ps of hold at FF. Across the tile
+edges, hold was +54.4 ps into the tiles and +23.8 ps out of them. ``make
+handoff`` then passed on the same build, and the IR maps in
+``doc/pictures`` were redrawn from it by ``make ir-pictures``.
+
+Each timing view of the tile and the cluster is written in a session that
+loads one corner, from constraints without port drivers. The fast view's
+clock-to-output arcs span 171 to 256 ps, against 341 to 521 ps in the slow
+view, so the fast view does not carry slow delays. The cluster's hold from
+the views (+11.2 ps) is 2.5 ps better than the flat figure (+8.7 ps), which
+the flat timing check holds to the +5 ps goal.
+
+Release 1.1.1 was rebuilt from a clean clone of e260196 (run 051). Both
+flows ran to GDS and views at 4 threads in about 10 minutes. Sign-off's
+timing and placement checks on that build (``--only``, so PARTIAL, 9 of 9
+checks passing at each level) gave +34.6 and +6.8 ps with 22,203 cells in
+the tile, and +58.5 and +8.7 ps with 21,525 cells in the cluster, equal to
+its release run (runs 036 and 037). Its whole sign-off was not run again.
+
+A dry run of the CI entry from a clean clone of 70359f9, with an empty
+``HOME`` at 4 threads, passed 6 of 6 steps in 29 minutes beside the release
+run.

@@ -45,5 +45,8 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 044,f061c07,graph_cluster,"sign-off --only slack/electrical/clocks",47.7,0.0,13.3,,,,25862,024_clock_trees_for_power.rst (PARTIAL with every check run passing; clock slew 29.5 ps at TT; port skew 13.2 ps on clk and 15.7 ps on ring_clk)
 045,6629c9d,dae_tile,integrated tile (gates; power trees; leakage recovery; route setup margin 20 ps): whole sign-off with --record,44.4,0.0,8.0,0,0,,22189,025_power_recovery.rst (SIGNOFF PASS; workload 1.883 mW; virus 4.786 mW; mutants 28 of 30 and 19 of 20)
 046,684f057,graph_cluster,integrated cluster (route setup margin 20 ps; hold margin 12 ps): whole sign-off with --record,62.3,0.0,11.2,0,0,,23603,025_power_recovery.rst (SIGNOFF PASS; workload 20.29 mW; ring-loaded 26.6 mW; virus 55.13 mW; flat timing +35.2 / +8.7 ps)
-047,4c3b4d5,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),44.4,0.0,8.0,0,0,3887,22189,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_dae_tile.txt)
-048,4c3b4d5,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,3918,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
+047,4c3b4d5,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),44.4,0.0,8.0,0,0,3887,22189,025_power_recovery.rst (SIGNOFF PASS with the release bars; stopped with 14 of 19 own checks passed and none failed, before the rest ended)
+048,4c3b4d5,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,3918,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; stopped with 14 of 19 own checks passed and none failed, before the rest ended)
+049,70359f9,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),44.4,0.0,8.0,0,0,3887,22189,025_power_recovery.rst (SIGNOFF PASS with the release bars; 19 of 19 own checks; status 0; make handoff passed; runs/signoff_dae_tile.txt)
+050,70359f9,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,3918,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
+051,e260196,graph_cluster_eco,release 1.1.1 rebuilt from a clean checkout: both flows at 4 threads and sign-off --only timing/placement at each level,58.5,0.0,8.7,,,,21525,025_power_recovery.rst (PARTIAL with 9 of 9 checks run passing at each level; tile +34.6 / +6.8 ps and 22203 cells; equal to runs 036 and 037)

@@ -12,19 +12,16 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.2, a power recovery, is signed off at both levels; its
-release run's own checks are still running at this commit.** One `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit 4c3b4d5,
-beside the locked limits and with an empty `build/`, gave SIGNOFF PASS at
-`dae_tile` and at `graph_cluster` with the release bars (runs 047 and 048),
-with the same figures as the working tree's sign-off (runs 045 and 046).
-The sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the
-cluster, against 2.663 and 27.42 mW on the same design before the work
-(record 023) and the release's goals of 2.40 and 24.5 mW. The project's own
-checks of that run (flat timing, power goals, scan, SAIF, IR maps) had not
-all ended when this commit was made, and `make handoff` had not run, so the
-release's "one clean run" criterion is not yet shown. Later commits change
-only documents and records.
+**Status: release 1.2, a power recovery, is signed off at both levels.**
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+70359f9, beside the locked limits and with an empty `build/`, gave SIGNOFF
+PASS at `dae_tile` and at `graph_cluster` with the release bars (runs 049
+and 050), passed all 19 of the project's own checks, the power goals among
+them, and ended with status 0. `make handoff` passed on that build. The
+sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the cluster,
+against 2.663 and 27.42 mW on the same design before the work (record 023)
+and the release's goals of 2.40 and 24.5 mW. Later commits change only
+documents and records.
 
 ## Releases
 
@@ -33,41 +30,42 @@ only documents and records.
 | 1.0 | 1839c00 | first release | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster`) |
 | 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
-| 1.2 | 4c3b4d5 (own checks of the release run still running) | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW | SIGNOFF PASS (release run 047) | SIGNOFF PASS (release run 048) |
+| 1.2 | 70359f9 | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW; `tb/pending` lists the survivors that only hold a clock gate open | SIGNOFF PASS (release run 049) | SIGNOFF PASS (release run 050) |
 
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure of release 1.2 comes from the whole sign-off of each level in
-the working tree on commit 4c3b4d5's design (runs 045 and 046 in
-`runs/runs.csv`, record `runs/025_power_recovery.rst`) and the project's own
-scripts on the same build, unless the last column names another run. The
+Every figure of release 1.2 comes from the release run of commit 70359f9
+(runs 049 and 050 in `runs/runs.csv`, record `runs/025_power_recovery.rst`)
+and the project's own checks in that run, unless the last column names
+another run. They equal the whole sign-off of each level in the working
+tree (runs 045 and 046). The
 column "1.1" gives release 1.1.1's release run (record 022) where the figure
 moved.
 
 | Target | Specification | Tile | Cluster | 1.1 (tile, cluster) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty; release goal +25 ps | +44.4 ps | +62.3 ps | +34.6, +58.5 ps | 045, 046 |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +62.3 ps above) | | 046 |
-| Hold at FF | 8 ps uncertainty; release goal +5 ps | +8.0 ps | +11.2 ps | +6.8, +8.7 ps | 045, 046 |
-| Flat timing across both levels (own script) | release goals +25 ps setup, +5 ps hold | | setup +35.2 ps, hold +8.7 ps at FF | +29.3, +6.4 ps | own script on 046's build |
-| Sustained workload power at SS (own script) | release goals 2.40 and 24.5 mW | 1.883 mW | 20.29 mW | 2.663, 27.19 mW | own script on 045/046's builds |
+| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty; release goal +25 ps | +44.4 ps | +62.3 ps | +34.6, +58.5 ps | 049, 050 |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +62.3 ps above) | | 050 |
+| Hold at FF | 8 ps uncertainty; release goal +5 ps | +8.0 ps | +11.2 ps | +6.8, +8.7 ps | 049, 050 |
+| Flat timing across both levels (own script) | release goals +25 ps setup, +5 ps hold | | setup +35.2 ps, hold +8.7 ps at FF | +29.3, +6.4 ps | own check in the release run |
+| Sustained workload power at SS (own script) | release goals 2.40 and 24.5 mW | 1.883 mW | 20.29 mW | 2.663, 27.19 mW | own checks in the release run |
 | Ring-loaded sustained power (own script) | release goal at most 33.06 mW at the cluster | 1.894 mW | 26.6 mW | 2.666, 33.06 mW | same |
 | Virus over sustained power (own script) | at least 1.3 | 2.542 (4.786 over 1.883 mW) | 2.717 (55.13 over 20.29 mW) | 2.029, 2.210 | same |
 | Leakage share of the workload at SS | reported | 6.5% | 1.6% of the cluster (the spine's own) | 6.3% (tile) | same |
-| Placed cells | about 236,000 in all | 22,189 (19,839 after synthesis) | 23,603 (11,837); 8 x 22,189 + 23,603 = 201,115 in all | 199,149 in all | 045, 046 |
-| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2) | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | same | 045, 046 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | same | 045, 046 |
-| SLVT share of cells (own script) | under 32% | 2.5% | 6.6% | 3.9, 3.7% | own script |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | 4,000 | 046 |
-| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 | 1,000 | 046 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.155% | 0.814% | 0.126, 0.676% | 045, 046 |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.194% | 1.018%, sum 1.21% | sum 1.00% | 045, 046 (scaled by 1.25) |
-| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | 0 | 045, 046 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28/30 18/20, 29/30 19/20 | 045, 046 |
-| Coverage | 90% of lines and branches | 100%, 98.2% | 100%, 98.7% | 100/99.1, 100/99.3% | 045, 046 |
-| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | PASS, PASS | 045, 046 |
+| Placed cells | about 236,000 in all | 22,189 (19,839 after synthesis) | 23,603 (11,837); 8 x 22,189 + 23,603 = 201,115 in all | 199,149 in all | 049, 050 |
+| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2) | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | same | 049, 050 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | same | 049, 050 |
+| SLVT share of cells (own script) | under 32% | 2.5% | 6.6% | 3.9, 3.7% | own check in the release run |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | 4,000 | 050 |
+| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 | 1,000 | 050 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.155% | 0.814% | 0.126, 0.676% | 049, 050 |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.194% | 1.018%, sum 1.21% | sum 1.00% | 049, 050 (scaled by 1.25) |
+| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | 0 | 049, 050 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28/30 18/20, 29/30 19/20 | 049, 050 |
+| Coverage | 90% of lines and branches | 100%, 98.2% | 100%, 98.7% | 100/99.1, 100/99.3% | 049, 050 |
+| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | PASS, PASS | 049, 050 |
 
 ## Release 1.2
 
@@ -99,9 +97,10 @@ moved.
 - Timing margins were kept by repair after global routing with 20 ps of
   setup in hand at both levels, and a cluster hold margin of 12 ps ahead of
   routing (record 025).
-- The bench is unchanged: `tb/` equals release 1.1.1's and is in the lock.
-- Open: the own checks of the release run of 4c3b4d5 had not ended at this
-  commit, and `make handoff` had not been run on it. In sign-off's draws the tile keeps survivors 4, 5 and 102
+- The bench is unchanged: the locked files in `tb/` equal release 1.1.1's.
+  The clock gate checks (`tb/clock_gate_checks.sv`) and `tb/pending` are
+  the project's own additions.
+- Open: in sign-off's draws the tile keeps survivors 4, 5 and 102
   and the cluster 5, 6, 93 and 103. Mutants 4, 6 and 103 hold a clock gate
   open, which no port shows. `make sim` catches 103 by the flit gate's
   check and the break that equals 6 by the chunk gate's check; no check
@@ -137,7 +136,11 @@ beside the locked limits, with an empty `build/`:
 | 1.0 | `git checkout 1839c00 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.2 | `git checkout 4c3b4d5 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.2 | `git checkout 70359f9 && make signoff SIGNOFF_FLAGS=--release` |
+
+Release 1.1.1's flows were rebuilt from e260196 in a clean checkout with
+the tools of release 1.2 (run 051). Sign-off's timing and placement checks
+on that build gave its release run's slack and cell counts exactly.
 
 At head the cluster is laid out from the RTL, which holds release 1.1's
 request-loop change, so release 1.0's and 1.1's layouts are rebuilt only
