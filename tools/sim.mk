@@ -12,11 +12,11 @@ sim_two_state_build = mkdir -p $(2) && verilator --binary --timing -Wno-fatal -W
   -f $(1) $(SIM_CELL_MODELS) > $(2)/build.log 2>&1 || { grep -A4 -m10 '%Error' $(2)/build.log; false; }
 
 # two-state run: $(1) build folder, $(2) plusargs, $(3) log
-sim_two_state_run = $(1)/bench +verilator+quiet $(2) +period_ns=1 > $(3) 2>&1
+sim_two_state_run = $(1)/bench +verilator+quiet $(2) +period_ns=$(SIM_PERIOD_NS) > $(3) 2>&1
 
 # four-state run, compiled and run at once: $(1) file list, $(2) plusargs, $(3) log, $(4) cache folder
 sim_four_state_run = mkdir -p $(4) && poppy sim --threads 1 --build-threads $(SIM_THREADS) --cache $(4) \
-  --timescale 1ns/1ps -f $(1) $(SIM_CELL_MODELS) --top $(TB_TOP) $(2) +period_ns=1 > $(3) 2>&1
+  --timescale 1ns/1ps -f $(1) $(SIM_CELL_MODELS) --top $(TB_TOP) $(2) +period_ns=$(SIM_PERIOD_NS) > $(3) 2>&1
 
 # Failure lines of the bench and of both simulators
 sim_failure_pattern = ERROR|BENCH FAIL|%Error|Assertion failed|error:
