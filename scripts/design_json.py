@@ -3,6 +3,7 @@
 
 import json
 import pathlib
+import re
 import sys
 
 root = pathlib.Path(__file__).resolve().parent.parent
@@ -12,6 +13,22 @@ def file_list(path):
     lines = (root / path).read_text().splitlines()
     return [line.split("#")[0].split("//")[0].strip() for line in lines if line.split("#")[0].split("//")[0].strip()]
 
+
+def period_ns(sdc, variable):
+    """The first 'set VARIABLE PS' of a constraint file, in ns"""
+    text = (root / sdc).read_text()
+    found = re.search(rf"^set {variable} (\d+)\s*$", text, re.MULTILINE)
+    if found is None:
+        sys.exit(f"{sdc}: no 'set {variable}' line")
+    return int(found.group(1)) / 1000
+
+
+# read the clock periods from each level's constraints
+tile_sdc = "constraints/dae_tile/dae_tile.sdc"
+cluster_sdc = "constraints/graph_cluster/graph_cluster.sdc"
+tile_clk_ns = period_ns(tile_sdc, "clk_period")
+cluster_clk_ns = period_ns(cluster_sdc, "clk_period")
+cluster_ring_ns = period_ns(cluster_sdc, "ring_period")
 
 # read the file lists
 tile_files = file_list("rtl/dae_tile.f")
@@ -34,15 +51,15 @@ cluster = {
     "top": "graph_cluster",
     "files": cluster_files,
     "clocks": [
-        {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-        {"port": "ring_clk", "period_ns": 0.8, "target_ns": 0.8},
+        {"port": "clk", "period_ns": cluster_clk_ns, "target_ns": cluster_clk_ns},
+        {"port": "ring_clk", "period_ns": cluster_ring_ns, "target_ns": cluster_ring_ns},
     ],
     "reset": {"port": "rst_n", "active": "low", "sync": False},
     "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": False}],
     "bench": {"top": "graph_cluster_tb", "files": bench_files, "inc": [], "data": [],
               "seconds": 40, "plusargs": bench_runs},
     "flow": {"config": "flow/graph_cluster/config.mk",
-             "sdc": ["constraints/graph_cluster/graph_cluster.sdc"]},
+             "sdc": [cluster_sdc]},
     "goal": {"figure": "bench_edge_updates_per_kcycle", "claimed": None},
     **common,
     "macros": ["dae_tile"],
@@ -52,12 +69,12 @@ cluster = {
 tile = {
     "top": "dae_tile",
     "files": tile_files,
-    "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+    "clocks": [{"port": "clk", "period_ns": tile_clk_ns, "target_ns": tile_clk_ns}],
     "reset": {"port": "rst_n", "active": "low", "sync": True},
     "bench": {"top": "graph_cluster_tb", "files": rest_of_rtl + bench_files, "inc": [], "data": [],
               "seconds": 40, "instance": "dut.u_tile0", "plusargs": bench_runs},
     "flow": {"config": "flow/dae_tile/config.mk",
-             "sdc": ["constraints/dae_tile/dae_tile.sdc"]},
+             "sdc": [tile_sdc]},
     "goal": {"figure": "cells", "claimed": None},
     **common,
 }

@@ -91,11 +91,15 @@ to_ns = "${power_run}_window_end_ns"
 figure = "bench_lone_tile_gathers_per_kcycle"
 min = 1000
 
-# Release 1.2 keeps the timing margins of release 1.1 while power is
-# recovered: setup at least +25 ps at SS and hold at least +5 ps at FF
+# Release 1.3 is the 1.1 GHz speed grade: the core clock at 909 ps, with
+# setup at least +10 ps at SS and hold at least +5 ps at FF
+[[goal]]
+figure = "period_clk_ns"
+max = 0.909
+
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.025
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"

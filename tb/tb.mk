@@ -11,6 +11,13 @@ TEST ?=
 SIMULATORS ?= two four
 TB_DEFINES ?= +define+BENCH_WHITE_BOX
 
+# Run at the core clock period that the cluster's constraints set, as
+# sign-off does, by way of the design description
+SIM_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/graph_cluster.json"))["clocks"][0]["period_ns"])')
+ifeq ($(SIM_PERIOD_NS),)
+$(error tb.mk: no core clock period in designs/graph_cluster.json)
+endif
+
 strip_list = $(shell sed -e 's:#.*::' -e 's://.*::' $(1) 2>/dev/null)
 TB_SOURCES = $(call strip_list,$(TB_RTL_LIST)) $(call strip_list,$(TB_BENCH_LIST))
 

@@ -26,11 +26,13 @@ if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS)} {
 # clk
 #
 
-set period 1000
+# The speed grade's period, the one place that sets it for this level. The
+# design description and the activity runs read it from this line.
+set clk_period 909
 if {$mode eq "shift"} {
-    set period 10000
+    set clk_period 10000
 }
-create_clock -name clk -period $period [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

@@ -20,7 +20,9 @@ if {$mode ni {flow func shift capture}} {
 # clk
 #
 
-set clk_period 1000
+# The speed grade's period, the one place that sets it for this level. The
+# design description and the activity runs read it from this line.
+set clk_period 909
 if {$mode eq "shift"} {
     set clk_period 10000
 }

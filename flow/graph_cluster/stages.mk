@@ -151,9 +151,9 @@ FLAT_TOP_NETLIST ?= $(BUILD_DIR)/5_final.v
 FLAT_TOP_SPEF ?= $(BUILD_DIR)/5_final.spef
 FLAT_TILE_NETLIST ?= build/dae_tile/5_final.v
 FLAT_TILE_SPEF ?= build/dae_tile/5_final.spef
-# Release 1.2 holds flat timing to the same margins as each level: setup at
-# least +25 ps and hold at least +5 ps.
-FLAT_SETUP_MIN_PS ?= 25
+# Release 1.3 holds flat timing to the same margins as each level at the
+# speed grade: setup at least +10 ps and hold at least +5 ps.
+FLAT_SETUP_MIN_PS ?= 10
 FLAT_HOLD_MIN_PS ?= 5
 export FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_SETUP_MIN_PS FLAT_HOLD_MIN_PS
 flat-timing:
