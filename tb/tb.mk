@@ -5,7 +5,7 @@
 TB_TOP := graph_cluster_tb
 TB_BUILD := build/tb
 TB_RTL_LIST ?= rtl/graph_cluster.f
-TB_BENCH_LIST ?= tb/bench.f tb/gate_checks.f
+TB_BENCH_LIST ?= tb/bench.f tb/gate_checks.f tb/response_gate_checks.f
 TB_RUN_LIST := tb/runs.f
 TEST ?=
 SIMULATORS ?= two four
