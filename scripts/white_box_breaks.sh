@@ -108,6 +108,14 @@ break_copy weight_flag_gate_open weight_flag_gate_opens four_state tile/gather_q
 break_copy flit_gate_open flit_gate_opens four_state tile/request_arbiter.sv \
     "s/\.enable\(send \| !reset_n\)/.enable(1'b1)/"
 
+# invert the reset term of channel 1's response port gate, as the surviving mutant does
+break_copy response_gate_reset_inverted response_gate_opens four_state tile/dae_tile.sv \
+    "s/\.enable\(port_valid\[c\] \| !reset_n\)/.enable(port_valid[c] | (c == 1 ? reset_n : !reset_n))/"
+
+# hold channel 1's response port gate open, so that only edges outside reset differ
+break_copy response_gate_open response_gate_opens four_state tile/dae_tile.sv \
+    "s/\.enable\(port_valid\[c\] \| !reset_n\)/.enable(port_valid[c] | c == 1 | !reset_n)/"
+
 # load the free request slot in every cycle, as before its gate took the valid
 break_copy request_slot_every_cycle request_slot_gate_opens four_state spine/spine_req_fifo.sv \
     "s/assign write_enable = \(req_valid \&\& /assign write_enable = (/"
