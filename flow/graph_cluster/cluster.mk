@@ -6,7 +6,7 @@
 cluster_make = $(MAKE) --no-print-directory -f flow/graph_cluster/stages.mk
 
 CLUSTER_TARGETS = synth early-netlist tile-hot floorplan place-global place cts route final views \
-  power-sources check flat-timing net-report
+  power-sources check flat-timing net-report trial-paths
 .PHONY: $(addprefix cluster-,$(CLUSTER_TARGETS))
 $(addprefix cluster-,$(CLUSTER_TARGETS)): cluster-%:
 	@$(cluster_make) $*

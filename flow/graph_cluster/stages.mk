@@ -179,3 +179,12 @@ clock-tree-report:
 	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
 	CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) $(call pnr_command,scripts/clock_tree_report.tcl,$(BUILD_DIR)/logs/clock_tree_report_$(CLOCK_REPORT_STAGE).log)
 .PHONY: clock-tree-report
+
+# Setup slack of every endpoint and the worst paths of one stage
+TRIAL_STAGE ?= 3_cts
+trial-paths:
+	@mkdir -p $(BUILD_DIR)/logs
+	TRIAL_STAGE=$(TRIAL_STAGE) $(call pnr_command,scripts/trial_paths.tcl,$(BUILD_DIR)/logs/trial_paths_$(TRIAL_STAGE).log)
+	python3 scripts/trial_classes.py $(BUILD_DIR)/trial/$(TRIAL_STAGE) --level $(DESIGN_NAME)
+.PHONY: trial-paths
+
