@@ -45,10 +45,12 @@ POWER_PLUSARGS_VARIABLE = power_plusargs
 RING_LOAD_PERCENT = 100
 RING_LOAD_RUN = workload_ring
 
-# Release goals of the sustained power at each level, beside the ratio
-POWER_GOAL_MW_dae_tile = 2.40
-POWER_GOAL_MW_graph_cluster = 24.5
-POWER_GOAL_RING_MW_graph_cluster = 33.06
+# Goals of the sustained power at each level at the 909 ps speed grade,
+# beside the ratio: 6% more energy a cycle than release 1.2 on each clock
+# (tile 1.883 mW, cluster 20.29 mW, ring-loaded cluster 26.6 mW)
+POWER_GOAL_MW_dae_tile = 2.20
+POWER_GOAL_MW_graph_cluster = 23.6
+POWER_GOAL_RING_MW_graph_cluster = 30.3
 power_goal_args = --max-workload-mw $(POWER_GOAL_MW_$(LEVEL)) \
   $(if $(POWER_GOAL_RING_MW_$(LEVEL)),--max-loaded-mw $(POWER_GOAL_RING_MW_$(LEVEL)))
 
