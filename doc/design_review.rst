@@ -13,7 +13,9 @@ and M99 are the tile's mutants that sign-off's draw still leaves alive in
 release 1.1. Each is argued to be equivalent, and the invariant that its
 argument rests on is kept as a white-box check of ``make sim``. Row M28 is
 the survivor of the draw of the cluster after the ECO that a new test now
-catches.
+catches. The 1.1 GHz speed grade of release 1.3 was read once against the
+requirements, the specification's limits and release 1.2, for faults
+against the budgets, limits, mode changes and checks, which gave S1 to S5.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,28 @@ catches.
      - minor
      - None in the RTL. The config run now sends a stray response to every tile on every channel (32 in all), and the completion word's drop count must be 32.
      - ``config`` (``completion_dropped``: 31 against 32 with the mutant), caught in sign-off's draw
+   * - S1
+     - The trial at 909 ps was to be judged at placement, where the clocks are ideal, so its skew class would be empty and the accumulate loop's early capture unseen. Release 1.2 also lost 16 to 20 ps between the tree and detailed routing.
+     - serious
+     - The trial is classified after clock tree synthesis, with the constraints read again and the clocks propagated (``make trial-paths``).
+     - The trial's histogram and worst 20 paths at each level after the tree (record 026): tile worst +29.1 ps (13 carry chains, 7 skew), cluster worst +7.2 ps (17 port paths, 3 skew).
+   * - S2
+     - The spine's response decode keeps a fixed 400 ps input budget, so it loses the whole 91 ps and needs 38.7 ps to reach +10 ps, while the tile needs 56.6 ps and flat timing 65.8 ps, the largest gap, and no fix named the paths across the tile edge.
+     - serious
+     - The shortfalls are stated per level and flat, and the paths across the tile edge are judged by flat timing at each layout of the grade.
+     - Flat timing at 909 ps on the trial layout: setup +34.7 ps, hold +7.2 ps at FF; into the tiles +167.5 ps, out of the tiles +245.9 ps (record 026).
+   * - S3
+     - The period is read in more places than the constraints: the design files' clock period (which sign-off adds as ``+period_ns`` to each bench run and holds the SDC's period against in its power check), the SAIF run, and the flow's own mode. A grade set only in ``func`` and ``capture`` fails sign-off's power and IR checks, or gives one run two periods.
+     - serious
+     - Each level's constraints set ``clk_period`` in one line, which every mode uses. ``scripts/design_json.py`` reads that line into the design files, ``make sim`` takes the period from the cluster's design file, and the SAIF run from each level's. No run passes ``+period_ns`` of its own.
+     - Sign-off's power check at 909 ps passed at the tile (run 053). The SAIF run at the grade was not run.
+   * - S4
+     - A register added after the select stage makes a response take 7 cycles to the update buffer. The port-level bench still passes, because a lone tile needs at most 28 of its 32 entries, and only the RTL's own latency assertion fails, which could be edited with the RTL.
+     - serious
+     - The latency assertion ``g_latency`` in the tile stays unchanged and must pass in ``make sim`` after every RTL change.
+     - No RTL changed in release 1.3. ``make sim`` at 909 ps passed 24 of 24 runs with the assertion in place.
+   * - S5
+     - The ring-loaded bound of 30.0 mW left 0.03 mW once the workload met its own bound, because the ring part (about 6.31 mW) was given no share of the 6%.
+     - serious
+     - The bound is 30.3 mW, 6% more energy a cycle on each clock than release 1.2's 26.6 mW (run 050).
+     - ``make power-ratio LEVEL=graph_cluster`` holds the ring-loaded run to 30.3 mW.

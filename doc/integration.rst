@@ -118,7 +118,7 @@ Clocks
      - Setup and hold uncertainty
    * - ``clk``
      - the chip's core clock tree, at the north pin
-     - 1.000 ns
+     - 0.909 ns (the 1.1 GHz grade; release 1.2 runs at 1.000 ns)
      - 10 ns
      - 30 ps, 8 ps
    * - ``ring_clk``
@@ -166,8 +166,8 @@ Port budgets
      - Outside the cluster
      - Left inside
    * - memory channels, in and out
-     - 400 ps of 1,000 ps
-     - 570 ps after 30 ps of uncertainty
+     - 400 ps of 909 ps
+     - 479 ps after 30 ps of uncertainty
    * - pass-through, in and out
      - 440 ps of 800 ps
      - 335 ps after 25 ps of uncertainty
@@ -306,6 +306,16 @@ a level and fails when the ring-loaded figure cannot be measured.
 
 Known limits
 ------------
+
+- The 1.1 GHz grade (``clk`` at 909 ps) keeps release 1.2's RTL. Synthesis
+  still maps the tile's 32-bit address and count arithmetic as ripple
+  chains of full-adder cells, and the layout's repair closes them. They are
+  the tile's worst paths after the tree (+29 ps), so a change that
+  lengthens them needs a faster adder in the RTL first (record 026).
+- At 909 ps the memory channel paths inside the cluster have 479 ps after
+  the 400 ps outside budget, and the response decode from
+  ``mem<c>_rsp_flit`` into the allocator and the response unit is the
+  cluster's worst register path after the tree.
 
 - The cluster places 8 x 22,189 + 23,603 = 201,115 cells, fewer than the
   236,000 of the plan, because the specified function needs no more logic

@@ -156,7 +156,7 @@ Clocks
    * - ``clk``
      - ``clk``
      - north
-     - 1.000 ns
+     - 0.909 ns (1.000 ns in the specification's target)
      - 10 ns
      - 30 ps
      - 8 ps
@@ -243,10 +243,10 @@ Port budgets
      - Uncertainty
      - Left for the cluster
    * - memory channels, in and out
-     - 1,000 ps
+     - 909 ps
      - 400 ps
      - 30 ps
-     - 570 ps
+     - 479 ps
    * - pass-through, in and out
      - 800 ps
      - 440 ps
@@ -309,6 +309,40 @@ it, tile 0, whose power the tile level takes, streams alone at its own limit
 of one gather a cycle, and filler flits addressed to it fill the other slots, so that its four
 response ports take a flit in every cycle. The virus must draw at least 1.3 times the sustained
 workload's power on the same netlist, at each level.
+
+Speed grade
+-----------
+
+Release 1.3 runs ``clk`` at 909 ps (1.1 GHz) in ``func`` and ``capture``,
+with the same uncertainty, corners and OCV as the specification's 1.0 GHz
+target. Scan shift stays at 100 MHz and ``ring_clk`` at 1.25 GHz. Each
+level's constraint file sets the period in one line (``clk_period``), and
+every mode, the design files, ``make sim`` and the SAIF runs take it from
+there. The 1.0 GHz build stays release 1.2, rebuilt from its commit.
+
+The budgets outside the cluster do not shrink with the period, because the
+neighbours' delays are fixed: 400 ps on the memory channels and 440 ps at
+each end of the pass-through bus. A memory channel path inside the cluster
+therefore has 479 ps at 909 ps, 91 ps less than at 1.0 GHz, and the
+pass-through paths keep their 335 ps.
+
+The tile's own port budgets stay absolute as well. Every tile port is
+registered at both ends with only top-level wire between, so the 180 ps
+input and 70 ps output budgets, derived in the tile's constraint file, come
+from a flop's clock-to-output, a buffer and the wire, none of which depend
+on the period. Seen from the spine, a spine register must put its data on a
+tile input within 180 ps of the mean clock, and a tile output, which the
+tile delivers within 909 - 70 - 30 = 809 ps, must reach its spine register
+in the 70 ps left. The tile's paths from an input keep 909 - 180 - 30 =
+699 ps. Flat timing across both levels judges both sides of the edge.
+
+The RTL and the cycle rules are unchanged: the accumulate loop stays one
+cycle, a response reaches the update buffer within 6 cycles, and no register
+was added on a port path. Synthesis picks each adder's carry network from
+the clock. At 909 ps it still maps the 32-bit address adds as ripple chains
+of full-adder cells, which the layout flow's repair closes with about
++29 ps after the tree. A prefix adder would be written into the RTL only
+for a path that the trial shows failing (record 026).
 
 RTL freeze
 ----------

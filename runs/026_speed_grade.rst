@@ -1,0 +1,536 @@
+Speed grade of release 1.3
+==========================
+
+Release 1.3 is the 1.1 GHz grade of the cluster: ``clk`` at 909 ps in
+``func`` and ``capture`` at both levels, with release 1.2's function,
+outline, pins, power grid and bench. Each level's constraint file sets the
+period in one line (``set clk_period 909``). ``scripts/design_json.py``
+reads that line into ``designs/*.json``, so sign-off's bench and power runs,
+``make sim`` and the SAIF runs take the same period. The goals are
+``[[goal]]`` entries in each level's sign-off configuration (the period of
+``clk`` at most 0.909 ns, setup at least +10 ps, hold at least +5 ps), the
+flat timing script's bars (+10 ps, +5 ps) and the power goals of ``make
+power-ratio`` (tile 2.20 mW, cluster 23.6 mW, ring-loaded cluster 30.3 mW).
+
+Trial at 909 ps
+---------------
+
+Both levels were taken to GDS from commit 929639f with only the period
+changed (runs 052 and 053), and judged after clock tree synthesis with
+``make trial-paths``. That target reads the tree's database, reads the
+constraints again in the ``func`` mode with the clocks propagated, estimates
+the wires from the placement, and writes every endpoint's setup slack at SS
+with 5% OCV and 30 ps of uncertainty, and the worst 20 paths in full. A
+small script sorts each path by its first cause: a port budget if it starts
+or ends at a port, clock skew if its capture clock arrives more than 15 ps
+before its launch clock net of the reconvergence credit, a carry chain if
+it holds three or more adder cells or eight or more AND-OR cells in a row,
+wire if wires take more than a quarter of its delay, and logic depth
+otherwise.
+
+.. list-table:: Setup slack of every endpoint after the tree, func mode at SS (make trial-paths, runs 052 and 053)
+   :header-rows: 1
+
+   * - Slack (ps)
+     - Tile endpoints
+     - Cluster endpoints
+   * - 0 to 10
+     - 0
+     - 1
+   * - 10 to 20
+     - 0
+     - 9
+   * - 20 to 30
+     - 2
+     - 6
+   * - 30 to 40
+     - 18
+     - 8
+   * - 40 to 50
+     - 64
+     - 17
+   * - 50 to 60
+     - 180
+     - 18
+   * - 60 to 70
+     - 125
+     - 85
+   * - 70 to 80
+     - 43
+     - 231
+   * - 80 to 90
+     - 56
+     - 43
+   * - 90 to 100
+     - 36
+     - 45
+   * - 100 to 110
+     - 51
+     - 47
+   * - 110 to 120
+     - 45
+     - 87
+   * - 120 to 130
+     - 69
+     - 97
+   * - 130 to 140
+     - 49
+     - 134
+   * - 140 to 150
+     - 63
+     - 225
+   * - 150 to 160
+     - 61
+     - 166
+   * - 160 to 170
+     - 142
+     - 154
+   * - 170 to 180
+     - 83
+     - 123
+   * - 180 to 190
+     - 91
+     - 128
+   * - 190 to 200
+     - 131
+     - 101
+   * - 200 and above
+     - 9196
+     - 11470
+
+.. list-table:: Worst 20 paths of dae_tile after the tree, func mode at SS (run 052)
+   :header-rows: 1
+   :widths: 8 30 30 7 7 8 10
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Levels
+     - Chain
+     - Skew (ps)
+     - Class
+   * - 29.1
+     - ``u_access_unit.remaining[1]$_DFFE_PP_``
+     - ``u_access_unit.remaining[29]$_DFFE_PP_``
+     - 22
+     - 18
+     - +9.0
+     - adder or comparator
+   * - 29.4
+     - ``u_access_unit.remaining[1]$_DFFE_PP_``
+     - ``u_access_unit.remaining[31]$_DFFE_PP_``
+     - 22
+     - 21
+     - +9.1
+     - adder or comparator
+   * - 30.3
+     - ``u_update_buffer.pick_entry[1]$_SDFFE_PP0P_``
+     - ``u_update_buffer.writeback_write$_SDFFE_PP0P_``
+     - 21
+     - 13
+     - +13.3
+     - adder or comparator
+   * - 31.6
+     - ``u_access_unit.staged_start[0]$_DFF_P_``
+     - ``u_access_unit.gather_address[17]$_DFFE_PP_``
+     - 22
+     - 14
+     - +13.6
+     - adder or comparator
+   * - 31.7
+     - ``u_access_unit.weight_address[4]$_DFFE_PP_``
+     - ``u_access_unit.weight_address[31]$_DFFE_PP_``
+     - 24
+     - 17
+     - +10.1
+     - adder or comparator
+   * - 33.9
+     - ``chunk_index_in[1]$_DFF_P_``
+     - ``u_access_unit.chunk_in_address[31]$_DFF_P_``
+     - 20
+     - 18
+     - +21.3
+     - clock skew
+   * - 34.3
+     - ``u_update_buffer.merge_forward[0]$_SDFF_PP0_``
+     - ``u_update_buffer.g_entry[4].accumulator_store[31]$_DFF_P_``
+     - 21
+     - 7
+     - -2.6
+     - adder or comparator
+   * - 34.8
+     - ``kernel[0]$_SDFFE_PP0P_``
+     - ``u_access_unit.write_base[30]$_DFF_P_``
+     - 21
+     - 8
+     - +9.5
+     - adder or comparator
+   * - 35.0
+     - ``chunk_index_in[1]$_DFF_P_``
+     - ``u_access_unit.chunk_in_address[30]$_DFF_P_``
+     - 20
+     - 18
+     - +21.2
+     - clock skew
+   * - 35.5
+     - ``g_lane[0].u_gather_queue.select[13]$_SDFF_PP0_``
+     - ``g_lane[0].u_exec_lane.lane_value[20]$_DFF_P_``
+     - 16
+     - 9
+     - +15.2
+     - clock skew
+   * - 35.8
+     - ``kernel[0]$_SDFFE_PP0P_``
+     - ``u_access_unit.write_base[25]$_DFF_P_``
+     - 20
+     - 7
+     - +10.5
+     - adder or comparator
+   * - 36.0
+     - ``response_flit[178]$_DFF_P_``
+     - ``g_lane[0].u_gather_queue.select[4]$_SDFF_PP0_``
+     - 17
+     - 8
+     - +35.7
+     - clock skew
+   * - 36.8
+     - ``u_access_unit.gather_address[3]$_DFFE_PP_``
+     - ``u_access_unit.gather_address[31]$_DFFE_PP_``
+     - 24
+     - 19
+     - +10.0
+     - adder or comparator
+   * - 37.3
+     - ``u_access_unit.staged_start[0]$_DFF_P_``
+     - ``u_access_unit.gather_address[16]$_DFFE_PP_``
+     - 20
+     - 14
+     - +13.6
+     - adder or comparator
+   * - 37.7
+     - ``u_access_unit.u_offset_prefetch.lowest[31]$_SDFF_PP0_``
+     - ``u_access_unit.u_offset_prefetch.request_address[23]$_SDFF_PP0_``
+     - 23
+     - 6
+     - +23.3
+     - clock skew
+   * - 38.7
+     - ``u_weight_base.value[2]$_SDFF_PP0_``
+     - ``u_access_unit.weight_address[30]$_DFFE_PP_``
+     - 24
+     - 13
+     - +6.7
+     - adder or comparator
+   * - 39.1
+     - ``u_access_unit.u_offset_prefetch.tail[0]$_SDFFE_PP0P_``
+     - ``u_access_unit.u_offset_prefetch.lowest[31]$_SDFF_PP0_``
+     - 15
+     - 6
+     - +21.1
+     - clock skew
+   * - 39.3
+     - ``u_access_unit.staged_start[0]$_DFF_P_``
+     - ``u_access_unit.gather_address[25]$_DFFE_PP_``
+     - 27
+     - 14
+     - +13.5
+     - adder or comparator
+   * - 39.8
+     - ``u_access_unit.chunk_in_address[2]$_DFF_P_``
+     - ``u_access_unit.old_request_address[31]$_DFF_P_``
+     - 21
+     - 10
+     - +29.7
+     - clock skew
+   * - 39.9
+     - ``kernel[0]$_SDFFE_PP0P_``
+     - ``u_access_unit.write_base[31]$_DFF_P_``
+     - 21
+     - 8
+     - +10.4
+     - adder or comparator
+
+.. list-table:: Worst 20 paths of graph_cluster after the tree, func mode at SS (run 053)
+   :header-rows: 1
+   :widths: 8 30 30 7 7 8 10
+
+   * - Slack (ps)
+     - Start
+     - End
+     - Levels
+     - Chain
+     - Skew (ps)
+     - Class
+   * - 7.2
+     - ``u_tile0``
+     - ``scan_out[0]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 10.4
+     - ``u_tile1``
+     - ``scan_out[16]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 14.0
+     - ``u_tile3``
+     - ``scan_out[48]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 16.7
+     - ``u_tile7``
+     - ``scan_out[112]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 17.8
+     - ``mem2_rsp_flit[33]``
+     - ``u_spine.u_allocator.mem_req_flit[13]$_DFF_P_``
+     - 11
+     - 9
+     - 
+     - port budget
+   * - 18.1
+     - ``u_spine.u_allocator.waiting[0]$_SDFF_PP0_``
+     - ``u_spine.u_allocator.waiting[17]$_SDFF_PP0_``
+     - 19
+     - 8
+     - +26.3
+     - clock skew
+   * - 18.5
+     - ``mem2_rsp_flit[33]``
+     - ``u_spine.u_allocator.mem_req_flit[253]$_DFF_P_``
+     - 11
+     - 9
+     - 
+     - port budget
+   * - 18.5
+     - ``mem2_rsp_flit[33]``
+     - ``u_spine.u_allocator.mem_req_flit[173]$_DFF_P_``
+     - 11
+     - 9
+     - 
+     - port budget
+   * - 18.9
+     - ``mem2_rsp_flit[33]``
+     - ``u_spine.u_allocator.mem_req_flit[93]$_DFF_P_``
+     - 11
+     - 9
+     - 
+     - port budget
+   * - 19.7
+     - ``mem2_rsp_flit[36]``
+     - ``u_spine.u_response.ack_pending$_SDFF_PP0_``
+     - 10
+     - 6
+     - 
+     - port budget
+   * - 20.7
+     - ``u_spine.u_allocator.waiting[0]$_SDFF_PP0_``
+     - ``u_spine.u_allocator.waiting[16]$_SDFF_PP0_``
+     - 19
+     - 8
+     - +26.3
+     - clock skew
+   * - 20.8
+     - ``u_tile2``
+     - ``scan_out[32]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 22.6
+     - ``u_tile4``
+     - ``scan_out[76]``
+     - 5
+     - 0
+     - 
+     - port budget
+   * - 22.8
+     - ``mem2_rsp_flit[33]``
+     - ``u_spine.u_response.spine_tag$_SDFF_PP0_``
+     - 11
+     - 9
+     - 
+     - port budget
+   * - 23.9
+     - ``u_tile6``
+     - ``scan_out[96]``
+     - 2
+     - 0
+     - 
+     - port budget
+   * - 25.2
+     - ``u_tile4``
+     - ``scan_out[64]``
+     - 1
+     - 0
+     - 
+     - port budget
+   * - 31.4
+     - ``u_tile5``
+     - ``scan_out[80]``
+     - 1
+     - 0
+     - 
+     - port budget
+   * - 33.0
+     - ``u_tile0``
+     - ``scan_out[3]``
+     - 3
+     - 0
+     - 
+     - port budget
+   * - 36.4
+     - ``u_tile1``
+     - ``scan_out[19]``
+     - 3
+     - 0
+     - 
+     - port budget
+   * - 37.3
+     - ``u_spine.u_allocator.waiting[0]$_SDFF_PP0_``
+     - ``u_spine.u_allocator.credit_count[14]$_SDFF_PP0_``
+     - 22
+     - 9
+     - +26.7
+     - clock skew
+
+
+The tile's worst paths are the carry chains of the access unit's 32-bit
+address and count arithmetic (``remaining``, ``gather_address``,
+``weight_address``, ``write_base`` from ``kernel``) and the update buffer's
+write-back pick, with 20 to 27 levels. Synthesis at 909 ps still maps them
+as ripple chains of full-adder cells (364 full adders in the tile against
+373 at 1.0 GHz), because its own estimate meets the clock. The layout's
+repair after placement and after the tree then resizes the chains and moves
+some cells to L and SL. The skew class holds paths whose capture register
+sits on a different gated branch: 21 to 36 ps early at the capture, net of
+the shared tree. The accumulate loop (``accumulator_store``) is at +34.3 ps
+with its capture 2.6 ps late, so its skew no longer costs it setup.
+
+The cluster's worst paths after the tree are the scan outputs of the tiles
+in ``func`` mode (40% of the period outside the cluster) and the memory
+response decode from ``mem2_rsp_flit`` into the allocator's request register
+and the response unit, at +17.8 to +22.8 ps, and the allocator's waiting
+count with 26 ps of skew. Repair after global routing lifts them (see the
+whole sign-off below).
+
+Sign-off's timing check on the trial layouts (``--only timing``) gave:
+
+.. list-table:: Trial at 909 ps against release 1.2 at 1.0 GHz
+   :header-rows: 1
+
+   * - Figure
+     - Tile, 1.2 (run 049)
+     - Tile, trial (run 052)
+     - Cluster, 1.2 (run 050)
+     - Cluster, trial (run 053)
+   * - Period of ``clk``
+     - 1.000 ns
+     - 0.909 ns
+     - 1.000 ns
+     - 0.909 ns
+   * - Setup at SS
+     - +44.4 ps
+     - +40.6 ps
+     - +62.3 ps
+     - +47.9 ps
+   * - Hold at FF
+     - +8.0 ps
+     - +6.8 ps
+     - +11.2 ps
+     - +10.6 ps
+   * - Cells
+     - 22,189
+     - 22,128
+     - 23,603
+     - 23,969
+   * - SLVT share
+     - 2.5%
+     - 2.4%
+     - 6.6%
+     - 6.2%
+
+Flat timing at 909 ps on the trial layouts gave setup +34.7 ps and hold
++7.2 ps at FF, with +167.5 ps of setup into the tiles and +245.9 ps out of
+them, and hold +52.0 ps into and +32.0 ps out of them.
+
+So the trial met every timing goal at both levels and flat, with the RTL,
+the trees and the repair margins of release 1.2. The gaps that the job
+computed by taking 91 ps off release 1.2's slack (56.6 ps in the tile, 38.7
+ps in the cluster, 65.8 ps flat) did not appear, because release 1.2's
+repair stopped at its own margin of 20 ps above zero and left the rest of
+the period unused. At 909 ps the same repair worked harder on the same
+paths: 61 fewer cells in the tile and 366 more in the cluster.
+
+Fixes
+-----
+
+No path failed, so no RTL change was made. Every RTL change needs a path
+report as its reason, and none of the worst paths is below +29 ps in the
+tile after the tree. A parallel-prefix adder on the address adds would cost
+area and power for slack that the goal does not need, and it would have to
+be proved equal by ``make equiv``. It stays the first fix if a later
+change makes these chains fail. The latency rule and the one-cycle
+accumulate loop are unchanged, and ``make sim`` passes 24 of 24 runs at
+909 ps with the ``g_latency`` assertion in place.
+
+The repair margins, tree targets and leakage bounds were kept. The route
+margin (20 ps) and the leakage recovery's bounds (35 ps setup, 7 ps hold)
+are absolute margins against the loss from the tree to the routed layout,
+which does not scale with the period.
+
+Findings from release 1.2
+-------------------------
+
+Response port gates (tile survivor 4)
+  The new white-box check ``response_gate_opens``
+  (``tb/response_gate_checks.sv``, listed in ``tb/tb.mk``) counts the pulses
+  of each response port's gated clock in every tile. A gate must pass exactly
+  one pulse at an edge that sets its port's valid register or while the
+  tile's reset register holds reset, and none at any other edge. ``make
+  sim`` passed 24 of 24 runs with it (the directed run judges about 1.36
+  million gate edges and 33,008 flit loads in the four-state simulator).
+  ``make white-box-breaks`` caught both new breaks of channel 1's gate: its
+  reset term inverted as in the mutant (5,622 errors) and the gate held open
+  (first error at cycle 14). Sign-off's draw still counts mutant 4, because
+  its netlist runs cannot see the names, so its ``tb/pending`` row stays and
+  names the check. A gate that never opens when it should is seen only in
+  runs where that port carries traffic.
+
+Allocator memory request register
+  A probe module bound to a scratch copy of the sources counted the loads
+  of ``mem_req_flit`` in the workload run at 909 ps. The register has no
+  enable and loads the granted flit, or zero, in every cycle. In the
+  counted window (cycles 148 to 1,156) it loads a new value in 98.66% of
+  cycles over the four channels (98.51 to 98.81% per channel), and every
+  load changes its value. Over the whole run the share is 83.21%. At
+  0.953 uW of clock-pin power a flop (the median of the register's flops
+  that never toggled in release 1.2's workload run), a gate could save at
+  most 0.004 mW in the window, about what the gate itself draws. The
+  register stays ungated.
+
+Spine SLVT cells
+  The same probe listed the spine's SLVT cells in release 1.2's release
+  build (1,547, 6.6%) and in the 909 ps trial (1,487, 6.2%). In release 1.2
+  the allocator holds 786 of them, the pass-through stages 462 (input and
+  slew buffers on the 440 ps budget), the response side, the configuration
+  decoder, the dispenser and the completion unit 215, and the request FIFOs
+  56. Only 44 date from synthesis. The rest were chosen in the repair after
+  global routing, which met 14 endpoints that were short of its 20 ps
+  target (worst -26.1 ps) by resizing 2,971 cells, 929 of them by Vt, most
+  on paths that already met. Taken one at a time, a swap to the R twin of
+  the same size that keeps every touched pin above +40 ps at SS is possible
+  for 1,117 of the trial's 1,487 SLVT cells (75%), worth about 0.148 mW of
+  leakage at SS (an estimate from the slow Liberty). Hold at FF after such
+  a swap was not checked. Leakage recovery still runs on the tile only
+  (``LEAKAGE_RECOVERY``). Enabling it on the cluster changes the routed
+  layout, and that was not done in this release's runs, so the spine's SLVT
+  share stays at 6.2% and this stays open.
