@@ -200,7 +200,7 @@ against the budgets, limits, mode changes and checks, which gave S1 to S5.
      - The period is read in more places than the constraints: the design files' clock period (which sign-off adds as ``+period_ns`` to each bench run and holds the SDC's period against in its power check), the SAIF run, and the flow's own mode. A grade set only in ``func`` and ``capture`` fails sign-off's power and IR checks, or gives one run two periods.
      - serious
      - Each level's constraints set ``clk_period`` in one line, which every mode uses. ``scripts/design_json.py`` reads that line into the design files, ``make sim`` takes the period from the cluster's design file, and the SAIF run from each level's. No run passes ``+period_ns`` of its own.
-     - Sign-off's power check at 909 ps passed at the tile (run 053). The SAIF run at the grade was not run.
+     - Sign-off's power and IR checks at 909 ps passed at the tile (run 057) and the cluster (run 058), with the bench at 0.909 ns from the design files. The SAIF run at the grade was not run.
    * - S4
      - A register added after the select stage makes a response take 7 cycles to the update buffer. The port-level bench still passes, because a lone tile needs at most 28 of its 32 entries, and only the RTL's own latency assertion fails, which could be edited with the RTL.
      - serious
@@ -210,4 +210,4 @@ against the budgets, limits, mode changes and checks, which gave S1 to S5.
      - The ring-loaded bound of 30.0 mW left 0.03 mW once the workload met its own bound, because the ring part (about 6.31 mW) was given no share of the 6%.
      - serious
      - The bound is 30.3 mW, 6% more energy a cycle on each clock than release 1.2's 26.6 mW (run 050).
-     - ``make power-ratio LEVEL=graph_cluster`` holds the ring-loaded run to 30.3 mW.
+     - ``make power-ratio LEVEL=graph_cluster`` holds the ring-loaded run to 30.3 mW: 29.01 mW on the grade's layouts, passed.

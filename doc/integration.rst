@@ -317,7 +317,7 @@ Known limits
   ``mem<c>_rsp_flit`` into the allocator and the response unit is the
   cluster's worst register path after the tree.
 
-- The cluster places 8 x 22,189 + 23,603 = 201,115 cells, fewer than the
+- The cluster places 8 x 22,131 + 23,977 = 201,025 cells at the grade, fewer than the
   236,000 of the plan, because the specified function needs no more logic
   at the largest gather queue (the plan, Size).
 - The spine's response flit registers load only with their valid, and the
@@ -330,8 +330,9 @@ Known limits
   names. In its draws the tile keeps survivors 4, 5 and 102 and the cluster
   5, 6, 93 and 103. Mutants 4, 6 and 103 only hold a clock gate open.
   ``make sim`` catches 103 by the flit gate's check and the break that equals
-  6 (tile 1's chunk gate test enable) by the chunk gate's check, and no
-  check covers 4 (a response port gate). ``tb/pending`` lists 103 and 4.
+  6 (tile 1's chunk gate test enable) by the chunk gate's check, and 4 (a
+  response port gate) by ``response_gate_opens``. ``tb/pending`` lists 103
+  and 4.
   Mutant 102 (a weight address bit) never reaches a weight read, because the
   register reloads its own output at each gather grant, and the cluster's 5
   (a FIFO occupancy bit) changes only the full flag, which no tile reaches
@@ -349,10 +350,12 @@ Known limits
   request register (320 flops), the configuration registers and the
   dispenser's and completion unit's counts. Gates on the last three cost
   the cluster its setup margin (record 025).
-- The spine's leakage rose from 0.22 to 0.33 mW because its repair uses
-  more SLVT cells (6.6%). Leakage recovery runs on the tile only.
-- Hold at FF has +8.0 ps left in the tile and +11.2 ps in the cluster, and
-  flat timing +8.7 ps, after 8 ps of uncertainty. Flat timing across both levels is checked by the
+- The spine's repair chooses SLVT cells on paths that already meet, 6.2% of
+  its cells at the grade, and its leakage is 0.31 mW at SS. About 75% of
+  them could move to R with +40 ps of setup kept (record 026), but leakage
+  recovery runs on the tile only.
+- Hold at FF has +6.8 ps left in the tile and +10.6 ps in the cluster, and
+  flat timing +7.2 ps, after 8 ps of uncertainty, at the grade. Flat timing across both levels is checked by the
   project's own script.
 - The drop analysis is static. There is no dynamic drop or electromigration
   check, since the kit's technology LEF has no current limits.

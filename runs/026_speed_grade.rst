@@ -534,3 +534,294 @@ Spine SLVT cells
   (``LEAKAGE_RECOVERY``). Enabling it on the cluster changes the routed
   layout, and that was not done in this release's runs, so the spine's SLVT
   share stays at 6.2% and this stays open.
+
+Whole sign-off at the grade
+---------------------------
+
+The tile's first whole sign-off of the trial layout (run 054) failed only
+the check ``record``: the period and the figures that follow from it (the
+bench's windows in ns, the virus power and the wire length) had moved from
+release 1.2's rows of ``runs/signoff.csv``. ``signoff run --record --only
+bench,timing,power,routing`` renewed both levels' rows (runs 055 and 056),
+and the whole runs were made again on the same layouts (runs 057 and 058).
+
+.. code-block:: text
+
+   dae_tile (run 057)
+   PASS  slack        45 of 45 items passed, 1403 s
+   PASS  mutants      2 of 2 items passed, 1745 s
+   PASS  ir           2 of 2 items passed, 1815 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   graph_cluster (run 058)
+   PASS  slack        54 of 54 items passed, 443 s
+   PASS  ir           2 of 2 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 2179 s
+   PASS  mutants      2 of 2 items passed, 2277 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       31 of 32 items passed, 0 s
+           fail cell_area_um2: 4102.6, recorded as 3917.5 (within 78.4)
+   SIGNOFF FAIL graph_cluster (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Whole sign-off at 909 ps against release 1.2's release run
+   :header-rows: 1
+
+   * - Figure
+     - Tile 1.2 (049)
+     - Tile 1.3 (057)
+     - Cluster 1.2 (050)
+     - Cluster 1.3 (058)
+   * - Setup at SS, hold at FF
+     - +44.4, +8.0 ps
+     - +40.6, +6.8 ps
+     - +62.3, +11.2 ps
+     - +47.9, +10.6 ps
+   * - Placed cells
+     - 22,189
+     - 22,131
+     - 23,603
+     - 23,977
+   * - Virus power
+     - 4.786 mW
+     - 5.241 mW
+     - 55.13 mW
+     - 59.71 mW
+   * - IR drop at the virus power
+     - 0.155%
+     - 0.142%
+     - 0.814%
+     - 0.709%
+   * - Mutants (all, control)
+     - 28/30, 19/20
+     - 28/30, 19/20
+     - 28/30, 18/20
+     - 28 of 30 and 18 of 20
+
+The cluster's whole run failed only ``record``: its cell area was
+4,102.6 um2 against the 3,917.5 um2 of release 1.2's row, 4.7% more and
+outside the check's 2%, because the repair at 909 ps adds 366 cells to the
+spine. The routine run 055/056 had renewed the figures of bench, timing,
+power and routing only, and the area comes from the placement check.
+``signoff run --record --only placement`` renewed it (run 061). The
+cluster's whole sign-off was not made again in this session, so it is not
+signed off at the grade.
+
+The tile's survivors are still 4, 5 and 102. The new check of the response
+port gates catches 4 in ``make sim`` only.
+
+Power at the grade
+------------------
+
+``make power-ratio`` and ``make power-table`` ran on the layouts of runs 057
+and 058, with the bench at the 909 ps clock that the design files give. The
+ring-loaded table is ``make power-table`` with the ring-loaded run as its
+workload.
+
+.. list-table:: Power at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - Run
+     - Tile 1.2
+     - Tile 1.3
+     - Cluster 1.2
+     - Cluster 1.3
+     - Goal of 1.3
+   * - Sustained workload
+     - 1.883 mW
+     - 2.087 mW
+     - 20.29 mW
+     - 22.66 mW
+     - 2.20 and 23.6 mW
+   * - Ring-loaded workload
+     - 1.894 mW
+     - 2.093 mW
+     - 26.6 mW
+     - 29.01 mW
+     - 30.3 mW (cluster)
+   * - Virus
+     - 4.786 mW
+     - 5.241 mW
+     - 55.13 mW
+     - 59.71 mW
+     -
+   * - Virus over sustained
+     - 2.542
+     - 2.512
+     - 2.717
+     - 2.635
+     - at least 1.3
+   * - Energy a cycle, sustained
+     - 1.883 pJ
+     - 1.897 pJ (+0.7%)
+     - 20.29 pJ
+     - 20.59 pJ (+1.5%)
+     - +6%
+
+.. list-table:: Clock network and leakage in the sustained workload (mW)
+   :header-rows: 1
+
+   * - Part
+     - Tile 1.2
+     - Tile 1.3
+     - Spine 1.2
+     - Spine 1.3
+   * - Tree buffers and inverters
+     - 0.164
+     - 0.185
+     - 0.465
+     - 0.579
+   * - Clock gates
+     - 0.212
+     - 0.243
+     - 0.112
+     - 0.117
+   * - Clock wire
+     - 0.094
+     - 0.098
+     - 0.290
+     - 0.301
+   * - Flop clock pins
+     - 0.726
+     - 0.802
+     - 1.614
+     - 1.778
+   * - Leakage of every cell
+     - 0.122
+     - 0.129
+     - 0.332
+     - 0.307
+
+The clock network's parts rise by 10 to 12% with the frequency, except the
+spine's tree (+25%), which has 35 more buffers. The spine's leakage fell
+from 0.332 to 0.307 mW with its SLVT share (6.6% to 6.2%).
+
+Final clock trees
+-----------------
+
+``make clock-tree-report`` on the final layouts, at SS with extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Buffers
+     - Gates
+     - Sinks
+     - Insertion (least, mean, most)
+     - Skew
+   * - Tile ``clk``
+     - 320
+     - 134
+     - 5,135 flops
+     - 208.4, 229.6, 252.8 ps
+     - 44.4 ps
+   * - Cluster ``clk``, tiles
+     - 485 (all of the cluster's ``clk`` tree)
+     - 52
+     - 8 tiles
+     - 218.6, 221.6, 224.7 ps
+     - 6.1 ps
+   * - Cluster ``clk``, spine registers
+     -
+     -
+     - 4,670 flops
+     - 451.0, 460.4, 470.9 ps
+     - 19.9 ps
+   * - Cluster ``ring_clk``
+     - 38
+     - 
+     - 516 flops
+     - 415.1, 436.3, 439.4 ps
+     - 24.3 ps
+
+The trees' settings are release 1.2's. The tile's spread between its gated
+and free branches stays at 44.4 ps. It no longer costs the worst paths,
+whose skew after the reconvergence credit is 2 to 14 ps on the carry
+chains and 21 to 36 ps on the paths sorted as skew, all with more than
++30 ps of slack after the tree.
+
+Layout and worst paths
+----------------------
+
+The layout is release 1.2's floorplan, and ``doc/pictures`` holds its
+pictures redrawn from the grade's layouts (``make pictures``). The worst
+setup paths at sign-off are:
+
+.. list-table:: Worst setup paths at SS in func mode, sign-off (runs 057 and 058)
+   :header-rows: 1
+
+   * - Level
+     - Start
+     - End
+     - Slack
+   * - dae_tile
+     - ``chunk_index_in[0]$_DFF_P_``
+     - ``u_access_unit.changed_address[25]$_DFF_P_``
+     - +40.6 ps
+   * - dae_tile
+     - ``u_access_unit.gather_address[3]$_DFFE_PP_``
+     - ``u_access_unit.gather_address[31]$_DFFE_PP_``
+     - +43.8 ps
+   * - dae_tile
+     - ``u_access_unit.remaining[1]$_DFFE_PP_``
+     - ``u_access_unit.remaining[31]$_DFFE_PP_``
+     - +43.8 ps
+   * - dae_tile
+     - ``chunk_index_in[0]$_DFF_P_``
+     - ``u_access_unit.changed_address[24]$_DFF_P_``
+     - +44.4 ps
+   * - dae_tile
+     - ``u_row_base.value[7]$_SDFF_PP0_``
+     - ``u_access_unit.chunk_row_address[31]$_DFF_P_``
+     - +44.8 ps
+   * - graph_cluster
+     - ``mem0_rsp_flit[39]``
+     - ``u_spine.u_config.cfg_addr[6]$_SDFFE_PP0P_``
+     - +47.9 ps
+   * - graph_cluster
+     - ``mem0_rsp_flit[39]``
+     - ``u_spine.u_config.cfg_addr[4]$_SDFFE_PP0P_``
+     - +48.6 ps
+   * - graph_cluster
+     - ``mem0_rsp_flit[39]``
+     - ``u_spine.u_config.cfg_addr[2]$_SDFFE_PP0P_``
+     - +49.3 ps
+   * - graph_cluster
+     - ``pt_in_data[165]``
+     - ``u_spine.u_pt_west.out_data[165]$_DFF_P_``
+     - +50.4 ps
+   * - graph_cluster
+     - ``pt_in_data[96]``
+     - ``u_spine.u_pt_west.out_data[96]$_DFF_P_``
+     - +50.8 ps
+
+
+Release 1.2 rebuilt, and CI
+----------------------------
+
+A clean clone of 70359f9 rebuilt both flows at 4 threads in 6.5 minutes
+(run 059). Its final netlists, DEF and the tile's SPEF are byte for byte
+those of release 1.2's release run, and sign-off's timing checks on them
+gave a period of 1.000 ns with tile +44.4 / +8.0 ps and cluster
++62.3 / +11.2 ps, as in runs 049 and 050.
+
+A dry run of ``.ci/run`` from a clean clone of 8db2f97 with an empty HOME
+at 4 threads passed 6 of 6 steps in about 26 minutes (run 060), beside the
+cluster's whole sign-off.
+
+What did not run
+----------------
+
+- No release run at the grade (``make signoff SIGNOFF_FLAGS=--release``
+  from a clean checkout), so ``make handoff``, the lock check in such a run
+  and the own checks other than flat timing, the power ratio and goals and
+  the power table were not run on these layouts: floorplan, SLVT share,
+  scan shift, four-state, cluster cells, SAIF read-back, IR maps and hot
+  spots.
+- The SAIF run at 909 ps (``make activity-saif``) did not run. Its period
+  comes from the design files, which sign-off's power check showed at
+  909 ps.
+- Leakage recovery on the spine.

@@ -50,3 +50,13 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 049,70359f9,dae_tile,release sign-off (make signoff SIGNOFF_FLAGS=--release from a clean checkout),44.4,0.0,8.0,0,0,3887,22189,025_power_recovery.rst (SIGNOFF PASS with the release bars; 19 of 19 own checks; status 0; make handoff passed; runs/signoff_dae_tile.txt)
 050,70359f9,graph_cluster,release sign-off (same run),62.3,0.0,11.2,0,0,3918,23603,025_power_recovery.rst (SIGNOFF PASS with the release bars; runs/signoff_graph_cluster.txt)
 051,e260196,graph_cluster_eco,release 1.1.1 rebuilt from a clean checkout: both flows at 4 threads and sign-off --only timing/placement at each level,58.5,0.0,8.7,,,,21525,025_power_recovery.rst (PARTIAL with 9 of 9 checks run passing at each level; tile +34.6 / +6.8 ps and 22203 cells; equal to runs 036 and 037)
+052,929639f,dae_tile,trial at 909 ps: flow to GDS at 8 threads (71 s for the last stage); make trial-paths after the tree; sign-off --only timing,40.6,0.0,6.8,0,,3887,22128,026_speed_grade.rst (after the tree +29.1 ps in the flow; sign-off PARTIAL 8 of 8 timing checks passed)
+053,929639f,graph_cluster,trial at 909 ps: flow to GDS with the trial tile; make trial-paths after the tree; sign-off --only timing; flat timing,47.9,0.0,10.6,0,,,23969,026_speed_grade.rst (after the tree +7.2 ps on a tile scan output; flat timing +34.7 / +7.2 ps; sign-off PARTIAL 8 of 8 timing checks passed)
+054,929639f,dae_tile,whole sign-off of run 052's layout,40.6,0.0,6.8,0,0,3888,22131,026_speed_grade.rst (FAIL on record alone: the period and the figures that follow it had moved; 27 checks passed)
+055,9f9ab4e,dae_tile,sign-off --record --only bench timing power routing,40.6,0.0,6.8,,,,,026_speed_grade.rst (renewed the tile's rows of runs/signoff.csv)
+056,9f9ab4e,graph_cluster,sign-off --record --only bench timing power routing,47.9,0.0,10.6,,,,,026_speed_grade.rst (renewed the cluster's rows; make power-ratio on the same layouts: 22.66 mW workload and 29.01 mW ring-loaded; tile 2.087 and 2.093 mW)
+057,8db2f97,dae_tile,whole sign-off at 909 ps of run 052's layout,40.6,0.0,6.8,0,0,3888,22131,026_speed_grade.rst (SIGNOFF PASS with 28 checks; virus 5.241 mW; IR 0.142%; mutants 28 of 30 and 19 of 20; coverage 100 / 98.2%)
+058,8db2f97,graph_cluster,whole sign-off at 909 ps of run 053's layout,47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF FAIL on record alone: cell area 4102.6 against 3917.5 um2 recorded; 29 checks passed with goals and levels; virus 59.71 mW; IR 0.709%; mutants 28 of 30 and 18 of 20; coverage 100 / 98.7%)
+059,70359f9,graph_cluster,release 1.2 rebuilt from a clean checkout: both flows at 4 threads (6.5 min) and sign-off --only timing at each level,62.3,0.0,11.2,,,,23595,026_speed_grade.rst (PARTIAL with 8 of 8 timing checks passed at each level; tile +44.4 / +8.0 ps; period 1.000 ns; netlists and DEF byte for byte those of runs 049 and 050)
+060,8db2f97,graph_cluster,CI dry run: .ci/run from a clean clone with an empty HOME at 4 threads,,,,,,,,026_speed_grade.rst (6 of 6 steps passed in about 26 minutes beside run 058)
+061,8db2f97,graph_cluster,sign-off --record --only placement,,,,,,4103,,026_speed_grade.rst (renewed the cluster's area rows of runs/signoff.csv; the whole run not made again)

@@ -45,7 +45,7 @@ graph_cluster,bench_virus_window_start_ns,129
 graph_cluster,bench_workload_slots_per_vertex_x100,512
 graph_cluster,bench_workload_window_end_ns,1051
 graph_cluster,bench_workload_window_start_ns,135
-graph_cluster,cell_area_um2,3917.53
+graph_cluster,cell_area_um2,4102.62
 graph_cluster,core_area_um2,16877.5
 graph_cluster,die_area_um2,74947.6
 graph_cluster,excepted_endpoints,68

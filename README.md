@@ -2,7 +2,9 @@
 
 The graph cluster of a sparse analytics processor: eight identical decoupled
 access-execute tiles (`dae_tile`, a hardened partition) in two rows of four
-around a flat spine (`cluster_spine`), in ASAP7 at 1.0 GHz. Each tile walks
+around a flat spine (`cluster_spine`), in ASAP7. This build is the 1.1 GHz
+speed grade: the core clock `clk` runs at 909 ps at both levels, against
+the specification's 1.0 GHz target. Each tile walks
 CSR neighbor lists, issues property gathers well ahead of use and reduces the
 results in two execute lanes (add, min or OR, for PageRank, BFS, SSSP and
 connected components). The spine holds the crossbar to four memory-network
@@ -12,16 +14,23 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.2, a power recovery, is signed off at both levels.**
-One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-70359f9, beside the locked limits and with an empty `build/`, gave SIGNOFF
-PASS at `dae_tile` and at `graph_cluster` with the release bars (runs 049
-and 050), passed all 19 of the project's own checks, the power goals among
-them, and ended with status 0. `make handoff` passed on that build. The
-sustained workload draws 1.883 mW in tile 0 and 20.29 mW in the cluster,
-against 2.663 and 27.42 mW on the same design before the work (record 023)
-and the release's goals of 2.40 and 24.5 mW. Later commits change only
-documents and records.
+**Status: the 1.1 GHz grade (release 1.3) meets its timing and power goals,
+and is not signed off or released.** With `clk` at 909 ps, sign-off gave
+SIGNOFF PASS at `dae_tile` (run 057). At `graph_cluster` it gave SIGNOFF
+FAIL (run 058): 29 checks passed, the goals among them, and only `record`
+failed, because the spine's cell area rose 4.7% from release 1.2's row of
+`runs/signoff.csv` (4,102.6 against 3,917.5 um2). That row is now renewed
+(run 061), and the cluster's whole sign-off has not been run again since.
+Both runs are on the layouts that commit 929639f's flow builds, which later
+commits do not change. Setup at SS is +40.6 ps in the tile, +47.9 ps in the
+cluster and +34.7 ps flat, and hold at FF +6.8, +10.6 and +7.2 ps. The
+sustained workload draws 2.087 mW in tile 0 and 22.66 mW in the cluster,
+against goals of 2.20 and 23.6 mW. No release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) has been made at the grade,
+so `make handoff` and the own checks other than flat timing, the power
+goals and the power table have not run on it. Release 1.2 (70359f9) stays
+the signed-off 1.0 GHz release, and it was rebuilt from its commit to the
+same netlists and slack (run 059).
 
 ## Releases
 
@@ -32,40 +41,72 @@ documents and records.
 | 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.2 | 70359f9 | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW; `tb/pending` lists the survivors that only hold a clock gate open | SIGNOFF PASS (release run 049) | SIGNOFF PASS (release run 050) |
 
+| 1.3 (not yet released) | working tree from 929639f | the 1.1 GHz grade: `clk` at 909 ps from one line of each level's constraints; goals of the period, +10 ps setup and +5 ps hold as `[[goal]]` entries; power goals of 2.20, 23.6 and 30.3 mW; `make trial-paths`; the response port gate check `response_gate_opens` | SIGNOFF PASS (run 057, not a release run) | SIGNOFF FAIL on `record` alone (run 058, not a release run); the row is renewed (run 061) and the whole run not made again |
+
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-Every figure of release 1.2 comes from the release run of commit 70359f9
-(runs 049 and 050 in `runs/runs.csv`, record `runs/025_power_recovery.rst`)
-and the project's own checks in that run, unless the last column names
-another run. They equal the whole sign-off of each level in the working
-tree (runs 045 and 046). The
-column "1.1" gives release 1.1.1's release run (record 022) where the figure
-moved.
+The grade's figures (release 1.3, `clk` at 909 ps) come from the whole
+sign-off of each level in the working tree (runs 057 and 058, record
+`runs/026_speed_grade.rst`), and from the project's own scripts on the same
+layouts where the run column says so. Release 1.2's figures at 1.0 GHz come
+from its release run of commit 70359f9 (runs 049 and 050, record
+`runs/025_power_recovery.rst`).
 
-| Target | Specification | Tile | Cluster | 1.1 (tile, cluster) | Run |
+| Target | Specification and goals | 1.3 at 909 ps (tile, cluster) | Run | 1.2 at 1.0 GHz (tile, cluster) | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty; release goal +25 ps | +44.4 ps | +62.3 ps | +34.6, +58.5 ps | 049, 050 |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | | met (in the +62.3 ps above) | | 050 |
-| Hold at FF | 8 ps uncertainty; release goal +5 ps | +8.0 ps | +11.2 ps | +6.8, +8.7 ps | 049, 050 |
-| Flat timing across both levels (own script) | release goals +25 ps setup, +5 ps hold | | setup +35.2 ps, hold +8.7 ps at FF | +29.3, +6.4 ps | own check in the release run |
-| Sustained workload power at SS (own script) | release goals 2.40 and 24.5 mW | 1.883 mW | 20.29 mW | 2.663, 27.19 mW | own checks in the release run |
-| Ring-loaded sustained power (own script) | release goal at most 33.06 mW at the cluster | 1.894 mW | 26.6 mW | 2.666, 33.06 mW | same |
-| Virus over sustained power (own script) | at least 1.3 | 2.542 (4.786 over 1.883 mW) | 2.717 (55.13 over 20.29 mW) | 2.029, 2.210 | same |
-| Leakage share of the workload at SS | reported | 6.5% | 1.6% of the cluster (the spine's own) | 6.3% (tile) | same |
-| Placed cells | about 236,000 in all | 22,189 (19,839 after synthesis) | 23,603 (11,837); 8 x 22,189 + 23,603 = 201,115 in all | 199,149 in all | 049, 050 |
-| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2) | 353.16 x 212.22 um (74,947.6 um2), channels 9.72 um (at most 10) | same | 049, 050 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6 | M7, supply to M9 | same | 049, 050 |
-| SLVT share of cells (own script) | under 32% | 2.5% | 6.6% | 3.9, 3.7% | own check in the release run |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | | 4,000 | 4,000 | 050 |
-| A tile alone, gathers per 1,000 cycles | one a cycle | | 1,000 | 1,000 | 050 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.155% | 0.814% | 0.126, 0.676% | 049, 050 |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.194% | 1.018%, sum 1.21% | sum 1.00% | 049, 050 (scaled by 1.25) |
-| DRC, LVS, routing violations | none beyond a stock block's | 0 | 0 | 0 | 049, 050 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28/30 18/20, 29/30 19/20 | 049, 050 |
-| Coverage | 90% of lines and branches | 100%, 98.2% | 100%, 98.7% | 100/99.1, 100/99.3% | 049, 050 |
-| Sign-off | SIGNOFF PASS at every level | **PASS** | **PASS** | PASS, PASS | 049, 050 |
+| Core clock period | 1.0 GHz; the grade's goal at most 909 ps | 909 ps, 909 ps | 057, 058 | 1,000 ps, 1,000 ps | 049, 050 |
+| Core clock, setup at SS with 5% OCV | 30 ps uncertainty; goal +10 ps (1.2: +25 ps) | +40.6 ps, +47.9 ps | 057, 058 | +44.4, +62.3 ps | 049, 050 |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 058 | met | 050 |
+| Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.6 ps | 057, 058 | +8.0, +11.2 ps | 049, 050 |
+| Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold (1.2: +25, +5) | setup +34.7 ps, hold +7.2 ps at FF | 053 (the same layouts) | +35.2, +8.7 ps | own check in 1.2's release run |
+| Sustained workload power at SS (own script) | 1.3 goals 2.20 and 23.6 mW (1.2: 2.40 and 24.5) | 2.087 mW, 22.66 mW | `make power-ratio` on the layouts of 057 and 058 | 1.883, 20.29 mW | same |
+| Ring-loaded sustained power (own script) | cluster at most 30.3 mW (1.2: 33.06) | 2.093 mW, 29.01 mW | same | 1.894, 26.6 mW | same |
+| Virus over sustained power (own script) | at least 1.3 | 2.512 (5.241 over 2.087 mW), 2.635 (59.71 over 22.66 mW) | same | 2.542, 2.717 | same |
+| Placed cells | about 236,000 in all | 22,131, 23,977; 8 x 22,131 + 23,977 = 201,025 in all | 057, 058 | 22,189, 23,603; 201,115 in all | 049, 050 |
+| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 353.16 x 212.22 um (74,947.6 um2) | 057, 058 | same | 049, 050 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 057, 058 | same | 049, 050 |
+| SLVT share of cells | under 32% | 2.4%, 6.2% | the flow's final reports of 052 and 053 | 2.5%, 6.6% (own check) | 1.2's release run |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | 4,000 | 058 | 4,000 | 050 |
+| A tile alone, gathers per 1,000 cycles | one a cycle | 1,000 | 058 | 1,000 | 050 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.142%, 0.709% | 057, 058 | 0.155%, 0.814% | 049, 050 |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.177%, 0.886%, sum 1.06% | 057, 058 (scaled by 1.25) | sum 1.21% | 049, 050 |
+| DRC, LVS, routing violations | none beyond a stock block's | 0, 0 | 057, 058 | 0, 0 | 049, 050 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 19 of 20, 28 of 30 and 18 of 20 | 057, 058 | 28/30 19/20, 28/30 18/20 | 049, 050 |
+| Coverage | 90% of lines and branches | 100%, 98.2%; 100%, 98.7% | 057, 058 | 100/98.2, 100/98.7% | 049, 050 |
+| Sign-off | SIGNOFF PASS at every level | **PASS**, FAIL on `record` alone (not a release run) | 057, 058 | PASS, PASS (release run) | 049, 050 |
+
+## Release 1.3, the 1.1 GHz grade
+
+- `clk` runs at 909 ps in the functional and capture modes of both levels.
+  Each level's constraint file sets the period in one line, and the design
+  files (`scripts/design_json.py`), `make sim` and the SAIF runs read it
+  from there. Scan shift, the ring clock, the uncertainties, the corners,
+  the outside port budgets, the outline, the pins, the grid and the bench
+  are release 1.2's. The plan (Speed grade) gives the clocking and budgets.
+- The trial after the tree (`make trial-paths`) met every timing goal with
+  release 1.2's RTL and flow, so no RTL changed. The tile's worst paths are
+  ripple carry chains of the access unit's address arithmetic at +29 ps
+  after the tree, and the cluster's are the tiles' scan outputs and the
+  memory response decode (record 026).
+- The goals stand as `[[goal]]` entries in `signoff/*.toml` (period of
+  `clk`, setup, hold), in the flat timing script's bars and in `make
+  power-ratio`.
+- A new white-box check, `response_gate_opens` (`tb/response_gate_checks.sv`),
+  catches the tile's survivor 4, a response port gate held open outside
+  reset. `make white-box-breaks` shows it failing on two broken copies.
+  Sign-off's draw still counts the mutant, so `tb/pending` keeps its row.
+- Measured and left as they are: the allocator's request register loads a
+  new value in 98.7% of the workload's cycles, so a gate would save about
+  0.004 mW; 75% of the spine's SLVT cells could move to R with +40 ps kept,
+  worth about 0.15 mW of leakage (an estimate), but leakage recovery still
+  runs on the tile only.
+- Open: the release run at the grade (`make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout), with all 19 own checks, and `make handoff` on its
+  build. Until then release 1.3 is not released, and the last release is
+  1.2. Leakage recovery on the spine is open too, and so are the limits
+  that the integration notes list.
 
 ## Release 1.2
 
@@ -138,6 +179,12 @@ beside the locked limits, with an empty `build/`:
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `git checkout 70359f9 && make signoff SIGNOFF_FLAGS=--release` |
 
+Release 1.2's flows were rebuilt from 70359f9 in a clean checkout at 4
+threads in 6.5 minutes (run 059). The tile's and the cluster's final
+netlists, DEF and the tile's SPEF are byte for byte those of its release
+run, and sign-off's timing checks (`--only timing`) gave its period of
+1.000 ns and its slack: tile +44.4 / +8.0 ps, cluster +62.3 / +11.2 ps.
+
 Release 1.1.1's flows were rebuilt from e260196 in a clean checkout with
 the tools of release 1.2 (run 051). Sign-off's timing and placement checks
 on that build gave its release run's slack and cell counts exactly.
@@ -164,6 +211,7 @@ outlive the checkout. The test command, which CI runs, is:
 | `make model` | the Murphi models of the link protocol and the update-buffer pipeline (needs the Debian package rumur; not in CI) |
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage, with leakage recovery after routing (`make leakage`) |
 | `make clock-tree-report BLOCK=dae_tile` | the tile's clock tree on its final layout: buffers, levels, insertion delay, skew, and the capacitance above and below the gates (`make -f flow/graph_cluster/stages.mk clock-tree-report` for the cluster) |
+| `make trial-paths BLOCK=dae_tile` | every endpoint's setup slack in the functional mode at SS after the tree (`TRIAL_STAGE`, default `3_cts`) as a histogram, and the worst 20 paths sorted by cause (`make cluster-trial-paths` for the cluster) |
 | `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views |
 | `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
 | `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
