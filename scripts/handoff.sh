@@ -47,4 +47,7 @@ for level in dae_tile graph_cluster; do
     take "$level" "build/checks/ir/$level/$net.png" "${level}_ir_$net.png"
   done
 done
+
+# clock periods of the handed-off constraints against the source
+python3 scripts/handoff_periods.py --handoff "$out" --constraints constraints --levels dae_tile graph_cluster
 echo "handoff: views in $out"

@@ -217,7 +217,7 @@ outlive the checkout. The test command, which CI runs, is:
 | `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
 | `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
 | `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs and the release's power goals, the power of each unit with the clock network's parts, SAIF activity, IR maps and hot spots |
-| `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff` |
+| `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff`, and fails unless the clock periods of the functional and capture SDC equal those of the constraint files (`periods.txt`) |
 | `make ci` | lock, design and bench checks with mutants and coverage of the cluster; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
 Each flow stage saves its database and runs again only when the content of
