@@ -4,8 +4,12 @@ source $::env(FLOW_COMMON)/setup.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/report.tcl
 
-# Open the routed layout at both corners
+# Open the routed layout at both corners, and the tile views at the cluster
 flow_read_platform_corners
+if {[file exists $::env(BLOCK_DIR)/views.tcl]} {
+    source $::env(BLOCK_DIR)/views.tcl
+    cluster_read_tile_corners
+}
 flow_open_stage 4_route
 set ::clock_tree_built 1
 flow_read_constraints

@@ -7,7 +7,7 @@ source $::env(BLOCK_DIR)/views.tcl
 
 flow_read_platform
 cluster_read_tile
-flow_open_stage 4_route
+flow_open_stage $::env(FINAL_FROM_STAGE)
 flow_dont_use
 
 filler_placement $::env(FILL_CELLS)

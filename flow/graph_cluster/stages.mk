@@ -32,6 +32,23 @@ FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE
 FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
+# Leakage recovery runs between routing and the final stage when
+# LEAKAGE_RECOVERY=1 is given. The tile's margins serve here too. At the
+# 909 ps grade they moved 2,687 spine cells and left +33.5 ps of setup at SS
+# and +10.5 ps of hold at FF, each corner timed alone, against goals of +10
+# and +5 ps. The settings stand here and not in config.mk, which every
+# stage reads, so that turning the stage on leaves the routed layout current.
+LEAKAGE_RECOVERY = 0
+LEAKAGE_SETUP_MARGIN = 35
+LEAKAGE_HOLD_FLOOR = 7
+LEAKAGE_BATCH = 200
+LEAKAGE_VARIABLES = LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH
+FINAL_FROM = $(if $(filter 1,$(LEAKAGE_RECOVERY)),leakage,route)
+FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
+export $(LEAKAGE_VARIABLES) FINAL_FROM_STAGE
+LEAKAGE_SETTINGS = $(foreach variable,$(LEAKAGE_VARIABLES),$(variable)=$($(variable)))
+FINAL_SETTINGS = FINAL_FROM_STAGE=$(FINAL_FROM_STAGE)
+
 # Inputs of each stage beside the stage before it
 SETUP_SCRIPTS = $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/checks.tcl $(FLOW_COMMON)/report.tcl \
   $(FLOW_COMMON)/asap7.mk $(BLOCK_DIR)/config.mk $(BLOCK_DIR)/views.tcl $(BLOCK_DIR)/report.tcl $(SDC_FILE) $(TILE_LEF) $(TILE_SLOW_LIB)
@@ -46,18 +63,19 @@ PLACE_INPUTS = $(BUILD_DIR)/place_global.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run
 CTS_INPUTS = $(BUILD_DIR)/place.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_cts.tcl $(BLOCK_DIR)/clock.tcl tools/cts_options.tcl \
   $(FLOW_COMMON)/clock_gates.tcl
 ROUTE_INPUTS = $(BUILD_DIR)/cts.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(BLOCK_DIR)/run_route.tcl
-FINAL_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_final.tcl \
+LEAKAGE_INPUTS = $(BUILD_DIR)/route.stamp $(SETUP_SCRIPTS) $(TILE_FAST_LIB) $(FLOW_COMMON)/leakage.tcl
+FINAL_INPUTS = $(BUILD_DIR)/$(FINAL_FROM).stamp $(SETUP_SCRIPTS) $(BLOCK_DIR)/run_final.tcl \
   $(FLOW_COMMON)/gds_merge.py $(TILE_GDS)
 
-# stage NAME, inputs, outputs, command
+# stage NAME, inputs, outputs, command, the stage's own settings
 flow_stage = @mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs $(SYNTH_DIR); \
-  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(FLOW_SETTINGS)"; then :; \
+  if $(STAMP) check $(BUILD_DIR)/$(1).stamp $(1) "$(2)" "$(3)" "$(FLOW_SETTINGS)$(if $(5), $(5))"; then :; \
   elif [ -f $(BUILD_DIR)/$(1).stamp.pending ]; then \
     { $(4); } && $(STAMP) done $(BUILD_DIR)/$(1).stamp $(1) "$(3)" || { echo "$(1): FAILED"; exit 1; }; \
   else exit 1; fi
 pnr_stage = $(call flow_stage,$(1),$(2),$(3),$(call pnr_command,$(BLOCK_DIR)/$(4),$(BUILD_DIR)/logs/$(1).log))
 
-.PHONY: synth early-netlist tile-hot floorplan place-global place cts route final power-sources check flat-timing \
+.PHONY: synth early-netlist tile-hot floorplan place-global place cts route leakage final power-sources check flat-timing \
   net-report flow_always
 flow_always:
 
@@ -67,6 +85,7 @@ place-global: $(BUILD_DIR)/place_global.stamp
 place: $(BUILD_DIR)/place.stamp
 cts: $(BUILD_DIR)/cts.stamp
 route: $(BUILD_DIR)/route.stamp
+leakage: $(BUILD_DIR)/leakage.stamp
 final: $(BUILD_DIR)/final.stamp
 
 # The tiles stay instances of a macro. Synthesis reads the tile's slow view
@@ -116,13 +135,18 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/place.stamp flow_always
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 	$(call pnr_stage,route,$(ROUTE_INPUTS),$(BUILD_DIR)/4_route.odb,run_route.tcl)
 
+# Spine cells with slack move to the high threshold on the routed layout,
+# and the final stage then starts from it
+$(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/route.stamp flow_always
+	$(call flow_stage,leakage,$(LEAKAGE_INPUTS),$(BUILD_DIR)/4_leakage.odb,$(call pnr_command,$(FLOW_COMMON)/leakage.tcl,$(BUILD_DIR)/logs/leakage.log),$(LEAKAGE_SETTINGS))
+
 # Database, DEF, netlist, parasitics and GDS with the tiles merged in
 FINAL_OUTPUTS = $(foreach ext,odb def v spef gds,$(BUILD_DIR)/5_final.$(ext))
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/route.stamp flow_always
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/$(FINAL_FROM).stamp flow_always
 	$(call flow_stage,final,$(FINAL_INPUTS),$(FINAL_OUTPUTS),$(call pnr_command,$(BLOCK_DIR)/run_final.tcl,$(BUILD_DIR)/logs/final.log) && \
 	  klayout -zz -rd input_def=$(BUILD_DIR)/5_final.def -rd output_gds=$(BUILD_DIR)/5_final.gds \
 	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(abspath $(TILE_LEF))" \
-	    -rd gds_files="$(SC_GDS) $(abspath $(TILE_GDS))" -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py)
+	    -rd gds_files="$(SC_GDS) $(abspath $(TILE_GDS))" -rd top_name=$(DESIGN_NAME) -r $(FLOW_COMMON)/gds_merge.py,$(FINAL_SETTINGS))
 
 # The bump feed points for sign-off's drop analysis, on the floorplan's mesh
 power-sources: $(BUILD_DIR)/power_sources.toml

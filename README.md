@@ -212,7 +212,7 @@ outlive the checkout. The test command, which CI runs, is:
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage, with leakage recovery after routing (`make leakage`) |
 | `make clock-tree-report BLOCK=dae_tile` | the tile's clock tree on its final layout: buffers, levels, insertion delay, skew, and the capacitance above and below the gates (`make -f flow/graph_cluster/stages.mk clock-tree-report` for the cluster) |
 | `make trial-paths BLOCK=dae_tile` | every endpoint's setup slack in the functional mode at SS after the tree (`TRIAL_STAGE`, default `3_cts`) as a histogram, and the worst 20 paths sorted by cause (`make cluster-trial-paths` for the cluster) |
-| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views |
+| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views; `LEAKAGE_RECOVERY=1` adds leakage recovery on the spine after routing (`make cluster-leakage`), which is off by default |
 | `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
 | `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
 | `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
