@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 import tomllib
@@ -197,9 +198,11 @@ def prepare(arguments):
     plusargs.append(f"+period_ns={design['clocks'][0]['period_ns']:g}")
     (out / "plusargs").write_text(" ".join(plusargs) + "\n")
 
-    # window in picoseconds, and the instance whose nets are written
+    # window in picoseconds, the longest half period of the first clock, and
+    # the instance whose nets are written
     scope = [bench["top"]] + bench.get("instance", "dut").split(".")
-    (out / "window").write_text(f"{round(start_ns * 1000)} {round(end_ns * 1000)}\n")
+    half_period_ps = math.ceil(design["clocks"][0]["period_ns"] * 500 - 1e-6)
+    (out / "window").write_text(f"{round(start_ns * 1000)} {round(end_ns * 1000)} {half_period_ps}\n")
     (out / "scope").write_text(".".join(scope) + "\n")
     (out / "top").write_text(bench["top"] + "\n")
     say(f"{arguments.level}: {len(sources)} sources and {len(copies)} netlists in {files}, scope {'.'.join(scope)}")
@@ -226,17 +229,28 @@ def prepare(arguments):
 
 
 def finish(arguments):
-    start_ps, end_ps = (int(word) for word in Path(arguments.window).read_text().split())
+    words = Path(arguments.window).read_text().split()
+    if len(words) != 3 or not all(word.isdigit() for word in words):
+        stop(f"{arguments.window} should hold the window's start and end and a half period, in ps")
+    start_ps, end_ps, half_period_ps = (int(word) for word in words)
 
-    # the run must have reached the window's end with no error
+    # The run must have reached the window's end with no error. The simulator
+    # stops at its last event before the time-out, which the free-running
+    # clock puts less than a half period before the window's end when the
+    # period is not a whole nanosecond.
     status = Path(arguments.status)
     if not status.is_file():
         stop(f"no {status}: the simulation did not end")
     lines = status.read_text().split("\n")
     ended = lines[1].split() if len(lines) > 1 else []
     errors = lines[0].split()[1] if len(lines[0].split()) > 1 else "?"
-    if ended != ["timeout", str(end_ps)] or errors != "0":
-        stop(f"the run ended with '{' '.join(ended)}' and {errors} errors, where it should stop at {end_ps} ps with none")
+    stopped_ps = int(ended[1]) if len(ended) == 2 and ended[0] == "timeout" and ended[1].isdigit() else None
+    if stopped_ps is None or not end_ps - half_period_ps < stopped_ps <= end_ps or errors != "0":
+        stop(f"the run ended with '{' '.join(ended)}' and {errors} errors, where it should stop within "
+             f"{half_period_ps} ps before {end_ps} ps with none")
+    if stopped_ps != end_ps:
+        say(f"the run stopped at {stopped_ps} ps, its last event before the window's end at {end_ps} ps")
+    end_ps = stopped_ps
     failures = [line for line in Path(arguments.log).read_text(errors="replace").splitlines()
                 if re.search(r"BENCH FAIL|ERROR|Assertion failed", line)]
     if failures:
