@@ -351,12 +351,21 @@ Known limits
   dispenser's and completion unit's counts. Gates on the last three cost
   the cluster its setup margin (record 025).
 - The spine's repair chooses SLVT cells on paths that already meet, 6.2% of
-  its cells at the grade, and its leakage is 0.31 mW at SS. About 75% of
-  them could move to R with +40 ps of setup kept (record 026), but leakage
-  recovery runs on the tile only.
+  its cells at the grade, and its leakage is 0.31 mW at SS. The cluster's
+  flow has leakage recovery as a stage that is off in release 1.3. A trial
+  of it on the grade's layout took the SLVT share to 1.9% and the sustained
+  workload from 22.66 to 22.39 mW, with +33.5 ps of setup left in the
+  flow's timing, and was not signed off (record 026).
 - Hold at FF has +6.8 ps left in the tile and +10.6 ps in the cluster, and
   flat timing +7.2 ps, after 8 ps of uncertainty, at the grade. Flat timing across both levels is checked by the
   project's own script.
+- The locked testbench toggles ``clk`` every half period rounded to a whole
+  picosecond, so at the grade it runs the clock at 910 ps while timing uses
+  909 ps. The bench, power and SAIF figures of release 1.3 come from such
+  runs, and a 909 ps clock would raise the power figures by about 0.1%. The
+  bench's delay that keeps asynchronous input edges 40 ps clear of the
+  clocks assumes the ideal period, so it drifts by 1 ps a cycle against the
+  real edges, and late in a long run such an edge can fall on a clock edge.
 - The drop analysis is static. There is no dynamic drop or electromigration
   check, since the kit's technology LEF has no current limits.
 - Sign-off's lock check compares the limits with the locked copy that stands

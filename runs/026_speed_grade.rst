@@ -615,7 +615,10 @@ Power at the grade
 ------------------
 
 ``make power-ratio`` and ``make power-table`` ran on the layouts of runs 057
-and 058, with the bench at the 909 ps clock that the design files give. The
+and 058, with the bench given the 909 ps period of the design files. The
+bench then ran its clock at 910 ps, as the section on the bench clock below
+explains, so these figures hold about 0.1% less activity a nanosecond than
+a 909 ps clock gives. The release run's figures are at 909 ps. The
 ring-loaded table is ``make power-table`` with the ring-loaded run as its
 workload.
 
@@ -811,6 +814,139 @@ gave a period of 1.000 ns with tile +44.4 / +8.0 ps and cluster
 A dry run of ``.ci/run`` from a clean clone of 8db2f97 with an empty HOME
 at 4 threads passed 6 of 6 steps in about 26 minutes (run 060), beside the
 cluster's whole sign-off.
+
+Own checks at the grade, and the bench clock
+--------------------------------------------
+
+``make own-checks`` on the layouts of runs 057 and 058 (run 062, commit
+8c669c2) passed 17 of the 19 checks: floorplan, SLVT share, scan shift,
+four-state, flat timing, cluster cells, the power ratio and goals, the power
+table, the IR maps and the hot spots. Both SAIF checks (``make
+activity-saif``) failed in the same way:
+
+.. code-block:: text
+
+   activity: dae_tile: bench run test=workload, window 135 to 1051 ns from build/checks/power/dae_tile/workload
+   activity: FAILED: the run ended with 'timeout 1050930' and 0 errors, where it should stop at 1051000 ps with none
+
+The simulator stops at its last event before the time-out, and the check
+wanted the stop exactly at the window's end, which only a period of whole
+nanoseconds gives. Looking for the event at 1,050,930 ps showed a second
+fault. The bench toggled ``clk`` every ``period_ns / 2.0``, and at the
+bench's 1 ps precision 0.4545 ns rounds to 455 ps, so every period was
+910 ps. A short run of the same clock code gave 1,000 rising edges in
+910,000 ps. Sign-off's bench, power and netlist runs of the grade (runs
+052 to 061) therefore ran ``clk`` at 910 ps, while timing used 909 ps. The
+function does not depend on the period, but the power figures count about
+0.1% less activity a nanosecond, and the bench's edge-avoiding delay for
+its asynchronous inputs (``clear_of_edges``) computes the edges from the
+ideal period, so it lost 1 ps a cycle against the real edges.
+
+The SAIF check was fixed. ``make activity-saif`` now accepts a stop less
+than half a clock period before the window's end, counts the window to that
+stop, and says so. On run 062's files it passed at both levels, and it
+still fails on a stop 500 ps early and on a window file without the half
+period.
+
+The bench was changed too, to split each period into two halves of whole
+picoseconds (455 and 454 ps), which gave 1,000 periods in exactly
+909,000 ps and passed ``make sim`` 24 of 24. That change was taken back,
+because the testbench is one of the locked files: the release run of
+8b91421 failed sign-off's ``lock`` check on it (run 066, ``fail files: 1 of
+15 locked files are missing or changed: tb/graph_cluster_tb.sv``), and the
+run was stopped. With the locked bench an odd number of picoseconds cannot
+be reached, since each half period rounds to a whole picosecond. So every
+bench, power and SAIF figure of the grade is measured with ``clk`` at
+910 ps and timed at 909 ps. The energy of a cycle is the same, and the
+power figures would be about 0.1% higher at 909 ps (22.68 mW for the
+cluster's sustained workload against its goal of 23.6 mW). The drift of
+``clear_of_edges`` stays in the locked bench as well. Both stand in the
+integration notes' known limits.
+
+Hand-off periods
+----------------
+
+``make handoff`` now fails unless the functional and capture SDC of each
+level that it hands over carry the periods of the level's constraint file
+(``clk`` 0.909 ns, ``ring_clk`` 0.800 ns), and it lists them in
+``periods.txt``. It passed on the SDC of runs 057 and 058, and failed on a
+copy of the cluster's capture SDC set back to 1.000 ns. The Liberty views
+carry no period.
+
+First release run
+-----------------
+
+A release run of 8c669c2 from a clean clone beside the locked limits, with
+an empty ``build/`` (runs 063 and 064), gave SIGNOFF PASS at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS dae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS graph_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It was stopped in its own checks, after run 062 had shown that both SAIF
+checks fail on that commit, and the release was run again with the two
+fixes above.
+
+Leakage recovery on the spine, a trial
+--------------------------------------
+
+The cluster's flow now has the tile's leakage recovery as a stage between
+routing and the final stage (``make cluster-final LEAKAGE_RECOVERY=1``),
+off by default, with the tile's margins of 35 ps of setup and 7 ps of hold.
+The stage reads the tile's views when the level has them. With it off, the
+cluster's final layout is byte for byte the same as before, and the tile's
+netlist, DEF, SPEF, SDC, LEF and views are unchanged (the GDS differs in its
+dates alone).
+
+On run 058's routed layout the stage moved 2,687 spine cells (run 065,
+1,660 from L to R, 797 from SL to R and 230 from SL to L). ``make
+power-ratio`` and ``make power-table`` ran on the result with the bench of
+that time (``clk`` at 910 ps, as in run 062):
+
+.. list-table:: Leakage recovery on the spine at 909 ps (run 065 against runs 058 and 062)
+   :header-rows: 1
+
+   * - Figure
+     - Without
+     - With
+   * - SLVT cells of the cluster (``vt_count.tcl``)
+     - 1,487 (6.2%)
+     - 460 (1.9%)
+   * - Setup at SS, the flow's final report
+     - +47.4 ps
+     - +33.5 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +34.7, +7.2 ps
+     - +34.5, +7.2 ps
+   * - Flat setup into the tiles at SS
+     - +167.5 ps
+     - +38.4 ps
+   * - Spine leakage in the workload (power table)
+     - 0.307 mW
+     - 0.128 mW
+   * - Sustained workload, cluster
+     - 22.66 mW
+     - 22.39 mW
+   * - Ring-loaded workload, cluster
+     - 29.01 mW
+     - 28.65 mW
+   * - Virus, cluster
+     - 59.71 mW
+     - 59.29 mW
+
+Hold at FF in the cluster read +10.5 ps against +11.1 ps, from a script
+outside the repository that times the fast corner alone, and sign-off's
+timing was not run on the trial layout. In a session that loads both
+corners the new layout reads only +16.5 ps of setup, because 35 request
+FIFO clock gates moved to R, their registers' clock arrives 23 ps later at
+SS, and the port budgets count from a reference register near the mean
+clock arrival, which then moves by 20.8 ps. Sign-off times one corner at a
+time, where the reference moves by 0.9 ps. The stage is off in release 1.3,
+because turning it on changes the released layout, which would need a new
+whole sign-off and release run. It saves about 0.27 mW of the cluster's
+sustained power.
 
 What did not run
 ----------------
