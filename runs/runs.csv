@@ -63,5 +63,5 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 062,8c669c2,both,make own-checks on the layouts of runs 057 and 058 at 4 threads (52 min),,,,,,,,026_speed_grade.rst (17 of 19 passed; both SAIF checks failed on a stop at 1050930 ps against a window end of 1051000 ps; found the locked bench's clk at 910 ps)
 063,8c669c2,dae_tile,first release run: make signoff SIGNOFF_FLAGS=--release from a clean clone,40.6,0.0,6.8,0,0,3888,22131,026_speed_grade.rst (SIGNOFF PASS with 28 checks)
 064,8c669c2,graph_cluster,first release run (same run),47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF PASS with 30 checks and record 32 of 32; the run was stopped in its own checks after run 062 showed the SAIF checks failing)
-065,47e992f,graph_cluster,trial of leakage recovery on the spine: route copied from run 058; leakage and final stages at 3 threads; flat timing; power-ratio and power-table at 3 threads,33.5,,,,,,23977,026_speed_grade.rst (2687 cells moved; SLVT 1487 to 460; workload 22.66 to 22.39 mW; not signed off; the stage stays off)
+065,e4ae492,graph_cluster,trial of leakage recovery on the spine: route copied from run 058; leakage and final stages at 3 threads; flat timing; power-ratio and power-table at 3 threads,33.5,,,,,,23977,026_speed_grade.rst (2687 cells moved; SLVT 1487 to 460; workload 22.66 to 22.39 mW; not signed off; the stage stays off)
 066,8b91421,dae_tile,second release run with the bench clock change,,,,,,,,026_speed_grade.rst (SIGNOFF FAIL on lock alone: tb/graph_cluster_tb.sv is locked; the change was taken back and the run stopped during the cluster's sign-off)
