@@ -65,3 +65,6 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 064,8c669c2,graph_cluster,first release run (same run),47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF PASS with 30 checks and record 32 of 32; the run was stopped in its own checks after run 062 showed the SAIF checks failing)
 065,e4ae492,graph_cluster,trial of leakage recovery on the spine: route copied from run 058; leakage and final stages at 3 threads; flat timing; power-ratio and power-table at 3 threads,33.5,,,,,,23977,026_speed_grade.rst (2687 cells moved; SLVT 1487 to 460; workload 22.66 to 22.39 mW; not signed off; the stage stays off)
 066,8b91421,dae_tile,second release run with the bench clock change,,,,,,,,026_speed_grade.rst (SIGNOFF FAIL on lock alone: tb/graph_cluster_tb.sv is locked; the change was taken back and the run stopped during the cluster's sign-off)
+067,19201c2,dae_tile,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8 from a clean clone beside the locked limits,40.6,0.0,6.8,0,0,3888,22131,026_speed_grade.rst (SIGNOFF PASS with 28 checks; lock 3 of 3; record 31 of 31; runs/signoff_dae_tile.txt)
+068,19201c2,graph_cluster,release run (same run),47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF PASS with 30 checks; record 32 of 32; runs/signoff_graph_cluster.txt)
+069,87a7a68,both,CI dry run: .ci/run from a clean clone at 4 threads beside run 068,,,,,,,,026_speed_grade.rst (6 of 6 steps passed in 26 minutes)
