@@ -225,22 +225,22 @@ power, from the bumps, summed over the two levels. It is shared as follows.
    * - ``dae_tile``
      - 1.0%
      - 0.8%
-     - 0.155%
-     - 0.194%
+     - 0.142%
+     - 0.177%
    * - ``graph_cluster``, down to the tile pins
      - 2.0%
      - 1.6%
-     - 0.814%
-     - 1.018%
+     - 0.709%
+     - 0.886%
    * - sum
      - 3.0%
      -
      -
-     - 1.21%
+     - 1.06%
 
-These figures come from release 1.2's release run (runs 049 and 050, equal
-to the working tree's runs 045 and 046), whose virus drives tile 0 at one
-gather a cycle. The worst drops of the cluster lie at the pass-through
+These figures come from release 1.3's release run at 909 ps (runs 067 and
+068), whose virus drives tile 0 at one gather a cycle. Release 1.2 gave
+0.155% and 0.814% at 1.0 GHz (runs 049 and 050). The worst drops of the cluster lie at the pass-through
 stages by the west and east edges, and those of the tile near its pin edge under the response
 ports (the power-integrity record in ``runs/``). The analysis is static, and
 the cluster's counts every tile at tile 0's virus power.
@@ -249,8 +249,9 @@ Power
 -----
 
 Sign-off's power at SS, 0.63 V and 100 C, on the final netlists and
-parasitics, with each run's own activity, from release 1.2's sign-off of
-each level and ``make power-ratio`` on the same build (record 025):
+parasitics, with each run's own activity, from release 1.3's release run
+at 909 ps (runs 067 and 068, record 026), with the bench's clock at 910 ps
+as the known limits below explain:
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +261,13 @@ each level and ``make power-ratio`` on the same build (record 025):
      - Virus
      - Ratio (at least 1.3)
    * - ``dae_tile`` (tile 0)
-     - 1.883 mW
-     - 4.786 mW
-     - 2.542
+     - 2.087 mW
+     - 5.241 mW
+     - 2.512
    * - ``graph_cluster``, tiles included
-     - 20.29 mW
-     - 55.13 mW
-     - 2.717
+     - 22.66 mW
+     - 59.71 mW
+     - 2.635
 
 The workload is the PageRank run at 4,000 edge updates per 1,000 cycles. The
 virus keeps tile 0 at its own limit of one gather a cycle, all four response channels busy with
@@ -280,7 +281,8 @@ then draw about 0.003 mW. For the chip's power budget, use the second
 sustained figure, which is the same workload with a random flit on the ring
 in every ``ring_clk`` cycle (bench run ``+test=workload
 +ring_load_percent=100``). It is reported beside the ratio and not held to
-1.3. Release 1.2's build gave these figures (record 018 has the method):
+1.3. Release 1.3's release run gave these figures (record 018 has the
+method):
 
 .. list-table::
    :header-rows: 1
@@ -290,13 +292,13 @@ in every ``ring_clk`` cycle (bench run ``+test=workload
      - Virus, same measurement
      - Virus over the ring-loaded workload
    * - ``dae_tile`` (tile 0)
-     - 1.894 mW
-     - 4.786 mW
-     - 2.528
+     - 2.093 mW
+     - 5.241 mW
+     - 2.504
    * - ``graph_cluster``, tiles included
-     - 26.6 mW
-     - 55.13 mW
-     - 2.072
+     - 29.01 mW
+     - 59.71 mW
+     - 2.058
 
 On the release 1.0 layouts the ring load added 5.92 mW at the cluster, of
 which 5.59 mW was in the spine's pass-through stages and 0.29 mW in its

@@ -948,16 +948,59 @@ because turning it on changes the released layout, which would need a new
 whole sign-off and release run. It saves about 0.27 mW of the cluster's
 sustained power.
 
+Release run
+-----------
+
+The release was run from a clean clone of 19201c2 beside the locked
+limits, with an empty ``build/``, by ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_THREADS=8`` (runs 067 and 068). It took 194 minutes and ended with
+status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS dae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS graph_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own checks: failed: none
+   19 passed, 0 failed
+   signoff: dae_tile: PASS
+   signoff: graph_cluster: PASS
+
+Every sign-off figure equals that of runs 057 and 058, and ``lock`` and
+``record`` passed at both levels. The own checks gave flat timing of
++34.7 ps setup at SS and +7.2 ps hold at FF (+167.5 and +245.9 ps of setup
+into and out of the tiles, +52.0 and +32.0 ps of hold), the power of the
+table above (``power-ratio: graph_cluster: workload 22.66 mW against the
+goal of at most 23.6 mW: passed``, 29.01 mW ring-loaded against 30.3 mW),
+SLVT shares of 2.4% and 6.2%, and the SAIF read-back within 0.5% of
+sign-off's power at the tile. The SAIF runs stopped 70 to 270 ps before
+their windows' ends:
+
+.. code-block:: text
+
+   activity: the run stopped at 1050930 ps, its last event before the window's end at 1051000 ps
+   activity read: from the SAIF the level draws 2.087 mW, sign-off gives 2.087 mW, 0.0% apart (at most 5%): passed
+   activity: the run stopped at 1049730 ps, its last event before the window's end at 1050000 ps
+
+``make handoff`` then passed on the same build:
+
+.. code-block:: text
+
+   handoff periods: graph_cluster func clk: 0.909 ns, source 0.909 ns, ok
+   handoff periods: graph_cluster capture ring_clk: 0.800 ns, source 0.800 ns, ok
+   handoff periods: every clock period matches the constraints
+   handoff: views in build/handoff
+
+The IR maps in ``doc/pictures`` were redrawn from this build by ``make
+ir-pictures``. A dry run of ``.ci/run`` from a clean clone of 87a7a68 with
+an empty HOME at 4 threads passed 6 of 6 steps in 26 minutes (run 069).
+The commits after 19201c2 change only records and documents.
+
 What did not run
 ----------------
 
-- No release run at the grade (``make signoff SIGNOFF_FLAGS=--release``
-  from a clean checkout), so ``make handoff``, the lock check in such a run
-  and the own checks other than flat timing, the power ratio and goals and
-  the power table were not run on these layouts: floorplan, SLVT share,
-  scan shift, four-state, cluster cells, SAIF read-back, IR maps and hot
-  spots.
-- The SAIF run at 909 ps (``make activity-saif``) did not run. Its period
-  comes from the design files, which sign-off's power check showed at
-  909 ps.
-- Leakage recovery on the spine.
+- Sign-off's timing and power on the trial of leakage recovery on the
+  spine (run 065), so the stage stays off.
+- A 909 ps bench clock. The locked testbench gives 910 ps, and every
+  bench, power and SAIF figure of the grade comes from it.
+- The Liberty views carry no period, so ``make handoff`` checks the SDC
+  periods only.

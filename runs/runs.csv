@@ -68,3 +68,4 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 067,19201c2,dae_tile,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8 from a clean clone beside the locked limits,40.6,0.0,6.8,0,0,3888,22131,026_speed_grade.rst (SIGNOFF PASS with 28 checks; lock 3 of 3; record 31 of 31; runs/signoff_dae_tile.txt)
 068,19201c2,graph_cluster,release run (same run),47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF PASS with 30 checks; record 32 of 32; runs/signoff_graph_cluster.txt)
 069,87a7a68,both,CI dry run: .ci/run from a clean clone at 4 threads beside run 068,,,,,,,,026_speed_grade.rst (6 of 6 steps passed in 26 minutes)
+070,19201c2,both,make handoff on the build of runs 067 and 068,,,,,,,,026_speed_grade.rst (passed; both levels' functional and capture SDC at clk 0.909 ns and ring_clk 0.800 ns; make ir-pictures from the same build)

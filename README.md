@@ -14,23 +14,21 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: the 1.1 GHz grade (release 1.3) meets its timing and power goals,
-and is not signed off or released.** With `clk` at 909 ps, sign-off gave
-SIGNOFF PASS at `dae_tile` (run 057). At `graph_cluster` it gave SIGNOFF
-FAIL (run 058): 29 checks passed, the goals among them, and only `record`
-failed, because the spine's cell area rose 4.7% from release 1.2's row of
-`runs/signoff.csv` (4,102.6 against 3,917.5 um2). That row is now renewed
-(run 061), and the cluster's whole sign-off has not been run again since.
-Both runs are on the layouts that commit 929639f's flow builds, which later
-commits do not change. Setup at SS is +40.6 ps in the tile, +47.9 ps in the
-cluster and +34.7 ps flat, and hold at FF +6.8, +10.6 and +7.2 ps. The
-sustained workload draws 2.087 mW in tile 0 and 22.66 mW in the cluster,
-against goals of 2.20 and 23.6 mW. No release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) has been made at the grade,
-so `make handoff` and the own checks other than flat timing, the power
-goals and the power table have not run on it. Release 1.2 (70359f9) stays
-the signed-off 1.0 GHz release, and it was rebuilt from its commit to the
-same netlists and slack (run 059).
+**Status: release 1.3, the 1.1 GHz grade, is signed off at commit 19201c2.**
+Its release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone
+beside the locked limits, with an empty `build/`, runs 067 and 068) gave
+SIGNOFF PASS at `dae_tile` and at `graph_cluster` with `clk` at 909 ps,
+all 19 own checks passed with the power goals among them, the run ended with
+status 0, and `make handoff` passed on the same build with both
+levels' SDC at the grade's periods. Setup at SS is +40.6 ps in the tile,
++47.9 ps in the cluster and +34.7 ps flat, and hold at FF +6.8, +10.6 and
++7.2 ps. The sustained workload draws 2.087 mW in tile 0 and 22.66 mW in
+the cluster, against goals of 2.20 and 23.6 mW. The locked testbench runs
+`clk` at 910 ps at the grade (see the limits below), so the bench and power
+figures come from a 910 ps clock. The figures in this file come from
+commit 19201c2's release run unless a row names another run. Release 1.2
+(70359f9) is the signed-off 1.0 GHz release, and it was rebuilt from its
+commit to the same netlists and slack (run 059).
 
 ## Releases
 
@@ -40,42 +38,40 @@ same netlists and slack (run 059).
 | 1.1 | 1cbb292 | request-loop ECO of the spine on 1.0's routed layout (the tile unchanged); lone-tile rate checked at one gather a cycle; the virus drives tile 0 at that rate; tests for the surviving mutants; a ring-loaded sustained power figure and SAIF activity; `make signoff` fails unless both levels pass | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.1.1 | e260196 | `tb/` is release 1.1's bench, with no bench patch; the config run sends a stray response to every tile on every channel (catches the ECO draw's survivor 28); white-box checks of the invariants behind the tile's survivors 5, 19, 109 and 99, with `make white-box-breaks`; the protocol models run on release 1.1; no layout, netlist or constraint change | SIGNOFF PASS | SIGNOFF PASS (`graph_cluster_eco`) |
 | 1.2 | 70359f9 | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW; `tb/pending` lists the survivors that only hold a clock gate open | SIGNOFF PASS (release run 049) | SIGNOFF PASS (release run 050) |
-
-| 1.3 (not yet released) | working tree from 929639f | the 1.1 GHz grade: `clk` at 909 ps from one line of each level's constraints; goals of the period, +10 ps setup and +5 ps hold as `[[goal]]` entries; power goals of 2.20, 23.6 and 30.3 mW; `make trial-paths`; the response port gate check `response_gate_opens` | SIGNOFF PASS (run 057, not a release run) | SIGNOFF FAIL on `record` alone (run 058, not a release run); the row is renewed (run 061) and the whole run not made again |
+| 1.3 | 19201c2 | the 1.1 GHz grade: `clk` at 909 ps from one line of each level's constraints, with release 1.2's RTL; goals of the period, +10 ps setup and +5 ps hold as `[[goal]]` entries; power goals of 2.20, 23.6 and 30.3 mW; `make trial-paths`; the response port gate check `response_gate_opens`; the SAIF check accepts the simulator's stop at its last event before the window's end; `make handoff` checks the SDC periods; leakage recovery on the spine as a stage that is off | SIGNOFF PASS (release run 067) | SIGNOFF PASS (release run 068) |
 
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-The grade's figures (release 1.3, `clk` at 909 ps) come from the whole
-sign-off of each level in the working tree (runs 057 and 058, record
-`runs/026_speed_grade.rst`), and from the project's own scripts on the same
-layouts where the run column says so. Release 1.2's figures at 1.0 GHz come
-from its release run of commit 70359f9 (runs 049 and 050, record
-`runs/025_power_recovery.rst`).
+The grade's figures (release 1.3, `clk` at 909 ps) come from its release
+run of commit 19201c2 (runs 067 and 068, record `runs/026_speed_grade.rst`):
+each level's sign-off, and the project's own checks in the same run where
+the row says so. Release 1.2's figures at 1.0 GHz come from its release run
+of commit 70359f9 (runs 049 and 050, record `runs/025_power_recovery.rst`).
 
 | Target | Specification and goals | 1.3 at 909 ps (tile, cluster) | Run | 1.2 at 1.0 GHz (tile, cluster) | Run |
 |---|---|---|---|---|---|
-| Core clock period | 1.0 GHz; the grade's goal at most 909 ps | 909 ps, 909 ps | 057, 058 | 1,000 ps, 1,000 ps | 049, 050 |
-| Core clock, setup at SS with 5% OCV | 30 ps uncertainty; goal +10 ps (1.2: +25 ps) | +40.6 ps, +47.9 ps | 057, 058 | +44.4, +62.3 ps | 049, 050 |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 058 | met | 050 |
-| Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.6 ps | 057, 058 | +8.0, +11.2 ps | 049, 050 |
-| Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold (1.2: +25, +5) | setup +34.7 ps, hold +7.2 ps at FF | 053 (the same layouts) | +35.2, +8.7 ps | own check in 1.2's release run |
-| Sustained workload power at SS (own script) | 1.3 goals 2.20 and 23.6 mW (1.2: 2.40 and 24.5) | 2.087 mW, 22.66 mW | `make power-ratio` on the layouts of 057 and 058 | 1.883, 20.29 mW | same |
+| Core clock period | 1.0 GHz; the grade's goal at most 909 ps | 909 ps, 909 ps | 067, 068 | 1,000 ps, 1,000 ps | 049, 050 |
+| Core clock, setup at SS with 5% OCV | 30 ps uncertainty; goal +10 ps (1.2: +25 ps) | +40.6 ps, +47.9 ps | 067, 068 | +44.4, +62.3 ps | 049, 050 |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 068 | met | 050 |
+| Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.6 ps | 067, 068 | +8.0, +11.2 ps | 049, 050 |
+| Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold (1.2: +25, +5) | setup +34.7 ps, hold +7.2 ps at FF | own check in 067/068 | +35.2, +8.7 ps | own check in 1.2's release run |
+| Sustained workload power at SS (own script) | 1.3 goals 2.20 and 23.6 mW (1.2: 2.40 and 24.5) | 2.087 mW, 22.66 mW | own checks in 067/068 | 1.883, 20.29 mW | same |
 | Ring-loaded sustained power (own script) | cluster at most 30.3 mW (1.2: 33.06) | 2.093 mW, 29.01 mW | same | 1.894, 26.6 mW | same |
 | Virus over sustained power (own script) | at least 1.3 | 2.512 (5.241 over 2.087 mW), 2.635 (59.71 over 22.66 mW) | same | 2.542, 2.717 | same |
-| Placed cells | about 236,000 in all | 22,131, 23,977; 8 x 22,131 + 23,977 = 201,025 in all | 057, 058 | 22,189, 23,603; 201,115 in all | 049, 050 |
-| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 353.16 x 212.22 um (74,947.6 um2) | 057, 058 | same | 049, 050 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 057, 058 | same | 049, 050 |
-| SLVT share of cells | under 32% | 2.4%, 6.2% | the flow's final reports of 052 and 053 | 2.5%, 6.6% (own check) | 1.2's release run |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | 4,000 | 058 | 4,000 | 050 |
-| A tile alone, gathers per 1,000 cycles | one a cycle | 1,000 | 058 | 1,000 | 050 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.142%, 0.709% | 057, 058 | 0.155%, 0.814% | 049, 050 |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.177%, 0.886%, sum 1.06% | 057, 058 (scaled by 1.25) | sum 1.21% | 049, 050 |
-| DRC, LVS, routing violations | none beyond a stock block's | 0, 0 | 057, 058 | 0, 0 | 049, 050 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 19 of 20, 28 of 30 and 18 of 20 | 057, 058 | 28/30 19/20, 28/30 18/20 | 049, 050 |
-| Coverage | 90% of lines and branches | 100%, 98.2%; 100%, 98.7% | 057, 058 | 100/98.2, 100/98.7% | 049, 050 |
-| Sign-off | SIGNOFF PASS at every level | **PASS**, FAIL on `record` alone (not a release run) | 057, 058 | PASS, PASS (release run) | 049, 050 |
+| Placed cells | about 236,000 in all | 22,131, 23,977; 8 x 22,131 + 23,977 = 201,025 in all | 067, 068 | 22,189, 23,603; 201,115 in all | 049, 050 |
+| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 353.16 x 212.22 um (74,947.6 um2) | 067, 068 | same | 049, 050 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 067, 068 | same | 049, 050 |
+| SLVT share of cells | under 32% | 2.4%, 6.2% | own check in 067/068 | 2.5%, 6.6% (own check) | 1.2's release run |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | 4,000 | 068 | 4,000 | 050 |
+| A tile alone, gathers per 1,000 cycles | one a cycle | 1,000 | 068 | 1,000 | 050 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.142%, 0.709% | 067, 068 | 0.155%, 0.814% | 049, 050 |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.177%, 0.886%, sum 1.06% | 067, 068 (scaled by 1.25) | sum 1.21% | 049, 050 |
+| DRC, LVS, routing violations | none beyond a stock block's | 0, 0 | 067, 068 | 0, 0 | 049, 050 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 19 of 20, 28 of 30 and 18 of 20 | 067, 068 | 28/30 19/20, 28/30 18/20 | 049, 050 |
+| Coverage | 90% of lines and branches | 100%, 98.2%; 100%, 98.7% | 067, 068 | 100/98.2, 100/98.7% | 049, 050 |
+| Sign-off | SIGNOFF PASS at every level | **PASS, PASS** (release run) | 067, 068 | PASS, PASS (release run) | 049, 050 |
 
 ## Release 1.3, the 1.1 GHz grade
 
@@ -99,14 +95,25 @@ from its release run of commit 70359f9 (runs 049 and 050, record
   Sign-off's draw still counts the mutant, so `tb/pending` keeps its row.
 - Measured and left as they are: the allocator's request register loads a
   new value in 98.7% of the workload's cycles, so a gate would save about
-  0.004 mW; 75% of the spine's SLVT cells could move to R with +40 ps kept,
-  worth about 0.15 mW of leakage (an estimate), but leakage recovery still
-  runs on the tile only.
-- Open: the release run at the grade (`make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout), with all 19 own checks, and `make handoff` on its
-  build. Until then release 1.3 is not released, and the last release is
-  1.2. Leakage recovery on the spine is open too, and so are the limits
-  that the integration notes list.
+  0.004 mW.
+- The cluster's flow has leakage recovery on the spine as a stage
+  (`make cluster-final LEAKAGE_RECOVERY=1`), off in this release. A trial on
+  the grade's layout (run 065) took the spine's SLVT share from 6.2% to
+  1.9% and the sustained workload from 22.66 to 22.39 mW, with +33.5 ps of
+  setup in the flow's timing. It was not signed off.
+- The SAIF check (`make activity-saif`) accepts the simulator's stop at its
+  last event before the window's end, less than half a period early. Both
+  levels' checks had failed at 909 ps, whose window ends fall between
+  events (run 062).
+- `make handoff` fails unless each level's functional and capture SDC carry
+  the constraint files' periods, which it lists in `periods.txt`.
+- The locked testbench toggles `clk` every half period rounded to a whole
+  picosecond, so it runs the clock at 910 ps when given 0.909 ns. The bench,
+  power and SAIF figures come from such runs, and at 909 ps the power would
+  be about 0.1% higher (22.68 mW in the cluster's workload). A bench change
+  that fixed it failed sign-off's lock check (run 066) and was taken back.
+- Open: leakage recovery on the spine, and the limits that the integration
+  notes list.
 
 ## Release 1.2
 
@@ -178,6 +185,7 @@ beside the locked limits, with an empty `build/`:
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `git checkout 70359f9 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | `git checkout 19201c2 && make signoff SIGNOFF_FLAGS=--release` |
 
 Release 1.2's flows were rebuilt from 70359f9 in a clean checkout at 4
 threads in 6.5 minutes (run 059). The tile's and the cluster's final
