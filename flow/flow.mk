@@ -107,6 +107,16 @@ FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
 $(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/route.stamp flow_always
 	$(call pnr_stage,leakage,$(LEAKAGE_INPUTS),$(BUILD_DIR)/4_leakage.odb,leakage.tcl,LEAKAGE_SETTINGS)
 
+# The leakage stage against a copy that lets clock gates move, which must
+# stop on the stage's clock rule
+LEAKAGE_BREAK_DIR = $(BUILD_DIR)/leakage_break
+leakage-break: $(BUILD_DIR)/route.stamp
+	@bash scripts/leakage_break.sh prepare $(LEAKAGE_BREAK_DIR) $(FLOW_COMMON)/leakage.tcl
+	@BUILD_DIR=$(LEAKAGE_BREAK_DIR) $(call pnr_command,$(LEAKAGE_BREAK_DIR)/leakage.tcl,$(LEAKAGE_BREAK_DIR)/logs/leakage.log); \
+	  echo $$? > $(LEAKAGE_BREAK_DIR)/status
+	@bash scripts/leakage_break.sh judge $(LEAKAGE_BREAK_DIR)
+.PHONY: leakage-break
+
 # Database, DEF, netlist, parasitics, constraints, abstract, GDS and a timing view a corner
 FINAL_OUTPUTS = $(foreach ext,odb def v spef sdc lef gds,$(BUILD_DIR)/5_final.$(ext)) \
   $(foreach corner,slow typical fast,$(BUILD_DIR)/views/$(DESIGN_NAME)_$(corner).lib)

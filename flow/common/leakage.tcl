@@ -55,6 +55,25 @@ proc clock_sink_pins {driver} {
     return $pins
 }
 
+# Clock pins that a cell drives: loads that carry a clock, and clock pins
+# of registers and clock gates whatever reaches them
+proc clock_loads {inst} {
+    set loads {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[llength [get_property $load clocks]] || [get_property $load is_clock]
+                || [get_property $load is_register_clock]} {
+                lappend loads [get_full_name $load]
+            }
+        }
+    }
+    return $loads
+}
+
 # Worst setup and hold slack of the paths through a cell, the drivers of
 # its inputs and the cells that it drives. A driver sees another load for
 # every path through it, and the timer carries the worst input slew of a
@@ -97,13 +116,14 @@ proc cell_slacks {inst} {
     return [list $setup $hold]
 }
 
-# List the cells that may move to the highest threshold. A clock gate or a
-# flop of another threshold moves the clock of every register below the
-# tree cell that drives it, so their paths count for it as well. Tree
-# buffers and inverters are left alone, since the tree builder's skew
-# would move with them.
+# List the cells that may move to the highest threshold. Every cell of the
+# clock network keeps the threshold that the tree was built with, clock
+# gates included, because the tree's skew would move with it and by a
+# different amount at each corner. A flop of another threshold moves the
+# clock of every register below the tree cell that drives it, so their
+# paths count for it as well.
 set candidates {}
-set skipped [dict create clock 0 touched 0 tight 0 no_twin 0]
+set skipped [dict create clock 0 clock_gate 0 touched 0 tight 0 no_twin 0]
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
@@ -116,12 +136,9 @@ foreach inst [get_cells *] {
         dict incr skipped touched
         continue
     }
-    set clock_cell 0
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-        if {[llength [get_property $pin clocks]] && ![string match ICG* $master]} { set clock_cell 1 }
-    }
-    if {$clock_cell} {
+    if {[llength [clock_loads $inst]]} {
         dict incr skipped clock
+        if {[string match ICG* $master]} { dict incr skipped clock_gate }
         continue
     }
     set twin_master [[ord::get_db] findMaster $twin]
@@ -140,7 +157,7 @@ foreach inst [get_cells *] {
 }
 set candidates [lsort -real -decreasing -index 0 $candidates]
 flow_progress "leakage: [llength $candidates] cells of L or SL with setup slack above $setup_margin ps; left out\
- [dict get $skipped clock] clock tree cells, [dict get $skipped touched] fixed cells, [dict get $skipped tight] cells below\
+ [dict get $skipped clock] clock network cells ([dict get $skipped clock_gate] clock gates), [dict get $skipped touched] fixed cells, [dict get $skipped tight] cells below\
  the margin, [dict get $skipped no_twin] cells without an R twin of the same size"
 
 # Swap a batch at a time, most slack first, and put back every cell whose
@@ -204,6 +221,21 @@ foreach candidate $returned {
 lassign [swap_batches $second $batch_size $setup_margin $hold_floor] lowered returned
 flow_progress "leakage: [llength $lowered] of [llength $second] SL cells moved to L instead"
 lappend swapped {*}$lowered
+
+# Fail on any moved cell that drives a clock pin
+set clock_moves 0
+foreach candidate $swapped {
+    lassign $candidate slack name master twin
+    set loads [clock_loads [get_cells $name]]
+    if {[llength $loads]} {
+        incr clock_moves
+        flow_progress "leakage: $name ($master to $twin) drives the clock pins [lrange $loads 0 2]"
+    }
+}
+if {$clock_moves} {
+    flow_fail "leakage: $clock_moves moved cells drive a clock pin, and the clock network must keep its threshold"
+}
+flow_progress "leakage: no moved cell drives a clock pin"
 
 # Check every moved cell and the whole block once more
 set report $::env(BUILD_DIR)/reports/4_leakage_cells.txt
