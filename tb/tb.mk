@@ -64,8 +64,82 @@ sim: $(TB_BUILD)/files.f $(if $(filter two,$(SIMULATORS)),$(TB_BUILD)/two_state/
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The clock probe bench is the sim bench with tb/clock_probe.sv bound in,
+# built in its own folder. CLOCK_PROBE_BENCH can name another copy of the
+# testbench.
+CLOCK_PROBE_BUILD ?= $(TB_BUILD)/clock_probe
+CLOCK_PROBE_BENCH ?= tb/graph_cluster_tb.sv
+CLOCK_PROBE_SOURCES = $(call strip_list,$(TB_RTL_LIST)) \
+  $(patsubst tb/graph_cluster_tb.sv,$(CLOCK_PROBE_BENCH),$(call strip_list,$(TB_BENCH_LIST) tb/clock_probe.f))
+design_period_ps = $(shell python3 -c 'import json; print(round(1000 * json.load(open("designs/graph_cluster.json"))["clocks"][$(1)]["period_ns"]))')
+
+$(CLOCK_PROBE_BUILD)/files.f: $(TB_RTL_LIST) $(TB_BENCH_LIST) tb/clock_probe.f tb/tb.mk
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TB_DEFINES) $(CLOCK_PROBE_SOURCES) > $@
+
+$(CLOCK_PROBE_BUILD)/two_state/bench: $(CLOCK_PROBE_BUILD)/files.f $(CLOCK_PROBE_SOURCES) $(SIM_CELL_MODELS)
+	@echo "bench-clock: building the two-state bench with the clock probe"
+	@$(call sim_two_state_build,$(CLOCK_PROBE_BUILD)/files.f,$(CLOCK_PROBE_BUILD)/two_state)
+
+# Runs the lines of tb/runs.f (or TEST, as for sim) in the two-state bench at
+# the grade, each writing its own VCD, then checks the clocks and the reset
+# edges of every VCD with scripts/bench_clock.py.
+bench-clock: $(CLOCK_PROBE_BUILD)/two_state/bench
+	@mkdir -p $(CLOCK_PROBE_BUILD)/logs; \
+	report=$(CLOCK_PROBE_BUILD)/report.txt; : > $$report; \
+	rm -f $(CLOCK_PROBE_BUILD)/*.vcd; \
+	runs=$$(sed -e 's:#.*::' -e '/^\s*$$/d' $(TB_RUN_LIST)); \
+	if [ -n "$(TEST)" ]; then \
+	  chosen=$$(printf '%s\n' "$$runs" | grep -E -e '(^| )\+test=$(TEST)( |$$)'); \
+	  runs=$${chosen:-+test=$(TEST)}; \
+	fi; \
+	begin=$$(date +%s.%N); failed=0; vcds=""; \
+	while read -r args; do \
+	  name=$$(printf '%s' "$$args" | sed -e 's/+//g' -e 's/ /,/g'); \
+	  log=$(CLOCK_PROBE_BUILD)/logs/$$name.log; \
+	  vcd=$(CLOCK_PROBE_BUILD)/$$name.vcd; \
+	  start=$$(date +%s.%N); \
+	  $(call sim_two_state_run,$(CLOCK_PROBE_BUILD)/two_state,$$args +clock_probe_vcd=$$vcd,$$log); \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  cycles=$$(grep -E '^FIGURE cycles ' $$log | cut -d' ' -f3); \
+	  if $(call sim_log_passed,$$log); then \
+	    printf 'PASS %-24s %6.2f s  %s cycles  %s\n' "$$name" $$seconds "$$cycles" "$$vcd" | tee -a $$report; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    printf 'FAIL %-24s %6.2f s  %s\n' "$$name" $$seconds "$$log" | tee -a $$report; \
+	    grep -m 3 -E '$(sim_failure_pattern)' $$log | sed -e 's/^/     /' | tee -a $$report; \
+	  fi; \
+	  vcds="$$vcds $$vcd"; \
+	done <<< "$$runs"; \
+	python3 scripts/bench_clock.py --clk-period-ps $(call design_period_ps,0) \
+	  --ring-period-ps $(call design_period_ps,1) $$vcds | tee -a $$report; \
+	checked=$${PIPESTATUS[0]}; \
+	seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
+	printf 'bench-clock: %d runs failed, clock check status %d, %.1f s\n' $$failed $$checked $$seconds | tee -a $$report; \
+	[ $$failed -eq 0 ] && [ $$checked -eq 0 ]
+
+# The testbench before its clock change keeps clk at 910 ps when given
+# 0.909 ns, so bench-clock must fail on its directed run while the run passes.
+CLOCK_PROBE_OLD := $(TB_BUILD)/clock_probe_old
+CLOCK_PROBE_OLD_COMMIT := 19201c2
+
+$(CLOCK_PROBE_OLD)/graph_cluster_tb.sv:
+	@mkdir -p $(@D)
+	@git show $(CLOCK_PROBE_OLD_COMMIT):tb/graph_cluster_tb.sv > $@
+
+bench-clock-old: $(CLOCK_PROBE_OLD)/graph_cluster_tb.sv
+	@if $(MAKE) --no-print-directory bench-clock TEST=$(or $(TEST),directed) \
+	    CLOCK_PROBE_BUILD=$(CLOCK_PROBE_OLD) CLOCK_PROBE_BENCH=$<; then \
+	  echo "bench-clock-old: FAIL, the old testbench passed the clock check"; false; \
+	elif ! grep -q '^FAIL ' $(CLOCK_PROBE_OLD)/report.txt && \
+	    grep -q '^  clk: FAIL, .* windows differ' $(CLOCK_PROBE_OLD)/report.txt; then \
+	  echo "bench-clock-old: PASS, the old testbench's runs passed and its clk windows failed the check"; \
+	else \
+	  echo "bench-clock-old: FAIL, see $(CLOCK_PROBE_OLD)/report.txt"; false; \
+	fi
+
 # Each white-box check against a copy of the design that breaks its rule
 white-box-breaks:
 	@bash scripts/white_box_breaks.sh
 
-.PHONY: sim white-box-breaks
+.PHONY: sim bench-clock bench-clock-old white-box-breaks

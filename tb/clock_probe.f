@@ -1,0 +1,2 @@
+// Clock and reset probe, bound into the bench
+tb/clock_probe.sv
