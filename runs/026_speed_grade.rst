@@ -618,7 +618,9 @@ Power at the grade
 and 058, with the bench given the 909 ps period of the design files. The
 bench then ran its clock at 910 ps, as the section on the bench clock below
 explains, so these figures hold about 0.1% less activity a nanosecond than
-a 909 ps clock gives. The release run's figures are at 909 ps. The
+a 909 ps clock gives. The release run (runs 067 and 068) used the same
+bench, so its power, bench and SAIF figures are at 910 ps as well. Release
+1.4 takes them again with the bench at 909 ps (record 027). The
 ring-loaded table is ``make power-table`` with the ring-loaded run as its
 workload.
 

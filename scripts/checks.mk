@@ -46,11 +46,11 @@ RING_LOAD_PERCENT = 100
 RING_LOAD_RUN = workload_ring
 
 # Goals of the sustained power at each level at the 909 ps speed grade,
-# beside the ratio: 6% more energy a cycle than release 1.2 on each clock
-# (tile 1.883 mW, cluster 20.29 mW, ring-loaded cluster 26.6 mW)
+# beside the ratio. The cluster's goals ask for leakage recovery on the
+# spine: release 1.3's layout draws about 22.68 mW with the bench at 909 ps.
 POWER_GOAL_MW_dae_tile = 2.20
-POWER_GOAL_MW_graph_cluster = 23.6
-POWER_GOAL_RING_MW_graph_cluster = 30.3
+POWER_GOAL_MW_graph_cluster = 22.60
+POWER_GOAL_RING_MW_graph_cluster = 29.0
 power_goal_args = --max-workload-mw $(POWER_GOAL_MW_$(LEVEL)) \
   $(if $(POWER_GOAL_RING_MW_$(LEVEL)),--max-loaded-mw $(POWER_GOAL_RING_MW_$(LEVEL)))
 

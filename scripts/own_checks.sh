@@ -27,13 +27,21 @@ check() {
 check floorplan_tile make floorplan-check BLOCK=dae_tile
 check floorplan_cluster make cluster-check
 
-# SLVT share of the final netlist at each level
+# SLVT share of the final netlist at each level, where the cluster's own
+# cells are held to the goal that leakage recovery on the spine sets
 check slvt_tile tclsh flow/common/vt_count.tcl build/dae_tile/5_final.v 32
-check slvt_cluster tclsh flow/common/vt_count.tcl build/graph_cluster/5_final.v 32
+check slvt_cluster tclsh flow/common/vt_count.tcl build/graph_cluster/5_final.v 3.0
+
+# leakage stage against a copy that lets clock gates move
+check leakage_break_tile make leakage-break BLOCK=dae_tile
+check leakage_break_cluster make cluster-leakage-break
 
 # scan shift through every chain
 check scan_tile make scan-check LEVEL=dae_tile
 check scan_cluster make scan-check LEVEL=graph_cluster
+
+# bench clocks and resets at the grade, read from every run
+check bench_clock make bench-clock
 
 # no control output unknown after reset
 check four_state bash scripts/four_state_check.sh

@@ -19,6 +19,6 @@ set share [expr {100.0 * [dict get $counts SL] / max(1, $total)}]
 puts [format "vt: %d cells, RVT %d, LVT %d, SLVT %d (%.1f%%)" $total \
     [dict get $counts R] [dict get $counts L] [dict get $counts SL] $share]
 if {$share >= $limit} {
-    puts "vt: FAILED: SLVT is over $limit% of the cells"
+    puts "vt: FAILED: SLVT is $limit% of the cells or more"
     exit 1
 }
