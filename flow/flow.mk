@@ -24,7 +24,7 @@ PLACE_SETTINGS = $(COMMON_SETTINGS) SET_RC_TCL SCAN_ENABLE SCAN_IN SCAN_OUT SCAN
   PLACE_DENSITY SETUP_WNS_TARGET SLVT_MAX_PCT CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 CTS_SETTINGS = $(PLACE_SETTINGS) FAST_LIB_FILES CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW HOLD_MARGIN
 ROUTE_SETTINGS = $(CTS_SETTINGS) ROUTE_SETUP_MARGIN ROUTE_LAYER_ADJUSTMENT PIN_EDGE_KEEPOUT_LAYERS PIN_EDGE_KEEPOUT_DEPTH
-LEAKAGE_SETTINGS = $(ROUTE_SETTINGS) RCX_RULES LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH
+LEAKAGE_SETTINGS = $(ROUTE_SETTINGS) RCX_RULES LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH LEAKAGE_SETUP_REPAIR
 FINAL_SETTINGS = $(ROUTE_SETTINGS) TYPICAL_LIB_FILES FILL_CELLS RCX_RULES KLAYOUT_TECH SC_GDS FINAL_FROM_STAGE
 EQUIV_SETTINGS = $(COMMON_SETTINGS) RTL_FILELIST SCAN_ENABLE SCAN_OUT
 
@@ -94,13 +94,15 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 LEAKAGE_RECOVERY ?= 0
 
 # Slack that every path through a moved cell keeps, in the flow's own
-# timing. The goals are +25 ps of setup at each level and in flat timing
-# and +5 ps of hold at FF. Flat timing read 5.3 ps below the tile's
-# sign-off, so setup keeps 35 ps. The flow read one hold path 0.6 ps above
-# sign-off, so hold keeps 7 ps.
-LEAKAGE_SETUP_MARGIN = 35
+# timing. The grade's goals are +10 ps of setup at each level and in flat
+# timing and +5 ps of hold at FF. Flat timing read 5.3 ps below the tile's
+# sign-off, and the flow read a cluster port path 3 ps above sign-off, so
+# setup keeps 20 ps. The flow read one hold path 0.6 ps above sign-off, so
+# hold keeps 7 ps.
+LEAKAGE_SETUP_MARGIN = 20
 LEAKAGE_HOLD_FLOOR = 7
 LEAKAGE_BATCH = 200
+LEAKAGE_SETUP_REPAIR = 0
 FINAL_FROM = $(if $(filter 1,$(LEAKAGE_RECOVERY)),leakage,route)
 FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
 

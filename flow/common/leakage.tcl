@@ -33,6 +33,20 @@ if {![string is double -strict $setup_margin] || $setup_margin < 0
     flow_fail "leakage: the setup margin ($setup_margin) and hold floor ($hold_floor) must be at least 0 ps,\
  and the batch ($batch_size) a whole number of cells"
 }
+# Speed up the paths under the margin by threshold swaps of the same
+# footprint, which leave the wires as they are. Routing costs some port
+# paths of the cluster 20 ps that the router's estimate had kept, after hold
+# repair had padded them on that estimate.
+if {$::env(LEAKAGE_SETUP_REPAIR)} {
+    set repair_setup [sta::worst_slack -max]
+    set repair_hold [sta::worst_slack -min]
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint -skip_cell_moves
+    flow_progress [format "leakage: threshold repair of setup took %.1f ps to %.1f ps, hold %.1f ps to %.1f ps" \
+        $repair_setup [sta::worst_slack -max] $repair_hold [sta::worst_slack -min]]
+    if {[sta::worst_slack -min] < min($repair_hold, $hold_floor) - 0.1} {
+        flow_fail [format "leakage: the threshold repair took hold from %.1f to %.1f ps" $repair_hold [sta::worst_slack -min]]
+    }
+}
 set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
 flow_progress [format "leakage: before, setup %.1f ps, hold %.1f ps, margin %s ps, hold floor %s ps" \

@@ -32,17 +32,18 @@ FLOW_VARIABLES = DESIGN_NAME RTL_FILELIST SDC_FILE CLOCK_PORT PLATFORM_DIR TECH_
 export $(FLOW_VARIABLES) BUILD_DIR SYNTH_DIR FLOW_COMMON BLOCK_DIR SYNTH_NETLIST NUM_THREADS TILE_HOT_FILE
 FLOW_SETTINGS = $(foreach variable,$(FLOW_VARIABLES),$(variable)=$($(variable)))
 
-# Leakage recovery runs between routing and the final stage when
-# LEAKAGE_RECOVERY=1 is given. The tile's margins serve here too. At the
-# 909 ps grade they moved 2,687 spine cells and left +33.5 ps of setup at SS
-# and +10.5 ps of hold at FF, each corner timed alone, against goals of +10
-# and +5 ps. The settings stand here and not in config.mk, which every
-# stage reads, so that turning the stage on leaves the routed layout current.
-LEAKAGE_RECOVERY = 0
-LEAKAGE_SETUP_MARGIN = 35
+# Leakage recovery runs between routing and the final stage, with the
+# tile's margins. The settings stand here and not in config.mk, which every
+# stage reads, so that LEAKAGE_RECOVERY=0 leaves the routed layout current.
+# The stage first repairs setup by threshold swaps up to the margin, since
+# routing can cost the spine's port paths 20 ps that the router's estimate
+# had kept.
+LEAKAGE_RECOVERY = 1
+LEAKAGE_SETUP_REPAIR = 1
+LEAKAGE_SETUP_MARGIN = 20
 LEAKAGE_HOLD_FLOOR = 7
 LEAKAGE_BATCH = 200
-LEAKAGE_VARIABLES = LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH
+LEAKAGE_VARIABLES = LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_FLOOR LEAKAGE_BATCH LEAKAGE_SETUP_REPAIR
 FINAL_FROM = $(if $(filter 1,$(LEAKAGE_RECOVERY)),leakage,route)
 FINAL_FROM_STAGE = $(if $(filter 1,$(LEAKAGE_RECOVERY)),4_leakage,4_route)
 export $(LEAKAGE_VARIABLES) FINAL_FROM_STAGE
@@ -139,6 +140,16 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/cts.stamp flow_always
 # and the final stage then starts from it
 $(BUILD_DIR)/leakage.stamp: $(BUILD_DIR)/route.stamp flow_always
 	$(call flow_stage,leakage,$(LEAKAGE_INPUTS),$(BUILD_DIR)/4_leakage.odb,$(call pnr_command,$(FLOW_COMMON)/leakage.tcl,$(BUILD_DIR)/logs/leakage.log),$(LEAKAGE_SETTINGS))
+
+# The leakage stage against a copy that lets clock gates move, which must
+# stop on the stage's clock rule
+LEAKAGE_BREAK_DIR = $(BUILD_DIR)/leakage_break
+leakage-break: $(BUILD_DIR)/route.stamp
+	@bash scripts/leakage_break.sh prepare $(LEAKAGE_BREAK_DIR) $(FLOW_COMMON)/leakage.tcl
+	@BUILD_DIR=$(LEAKAGE_BREAK_DIR) $(call pnr_command,$(LEAKAGE_BREAK_DIR)/leakage.tcl,$(LEAKAGE_BREAK_DIR)/logs/leakage.log); \
+	  echo $$? > $(LEAKAGE_BREAK_DIR)/status
+	@bash scripts/leakage_break.sh judge $(LEAKAGE_BREAK_DIR)
+.PHONY: leakage-break
 
 # Database, DEF, netlist, parasitics and GDS with the tiles merged in
 FINAL_OUTPUTS = $(foreach ext,odb def v spef gds,$(BUILD_DIR)/5_final.$(ext))
