@@ -45,16 +45,16 @@ graph_cluster,bench_virus_window_start_ns,129
 graph_cluster,bench_workload_slots_per_vertex_x100,512
 graph_cluster,bench_workload_window_end_ns,1051
 graph_cluster,bench_workload_window_start_ns,135
-graph_cluster,cell_area_um2,4102.62
+graph_cluster,cell_area_um2,3998.32
 graph_cluster,core_area_um2,16877.5
 graph_cluster,die_area_um2,74947.6
 graph_cluster,excepted_endpoints,68
 graph_cluster,exceptions,10
-graph_cluster,hold_slack_ns,0.010595
+graph_cluster,hold_slack_ns,0.010485
 graph_cluster,max_delays_ns,11.709
 graph_cluster,period_ns,0.909
 graph_cluster,power_mw,59.7051
-graph_cluster,setup_slack_ns,0.047925
+graph_cluster,setup_slack_ns,0.021211
 graph_cluster,synth_cells,11837
 graph_cluster,timed_endpoints,39581
 graph_cluster,wire_length_um,540609
