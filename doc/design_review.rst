@@ -16,6 +16,10 @@ the survivor of the draw of the cluster after the ECO that a new test now
 catches. The 1.1 GHz speed grade of release 1.3 was read once against the
 requirements, the specification's limits and release 1.2, for faults
 against the budgets, limits, mode changes and checks, which gave S1 to S5.
+The job of release 1.4 (leakage recovery on the spine and the bench clock
+at 909 ps) was read once against the requirements, the locked limits and
+release 1.3, for faults in its goals, checks, lock and fallback, which gave
+L1 to L5.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +215,28 @@ against the budgets, limits, mode changes and checks, which gave S1 to S5.
      - serious
      - The bound is 30.3 mW, 6% more energy a cycle on each clock than release 1.2's 26.6 mW (run 050).
      - ``make power-ratio LEVEL=graph_cluster`` holds the ring-loaded run to 30.3 mW: 29.01 mW on the grade's layouts, passed.
+   * - L1
+     - The SLVT goal of 3.0% had no check that could fail. The ``[[goal]]`` entries, the flat timing bars and ``make power-ratio`` do not measure SLVT, and the flow's own bar would stop synthesis, because the spine sits near 6% until the leakage stage runs.
+     - serious
+     - The goal stands in the own check ``slvt_cluster`` on the cluster's final netlist. The flow's bar stays at 32%.
+     - ``slvt_cluster`` fails on release 1.3's final netlist (6.2% against 3.0%). On release 1.4's layout the stage left 2.0% in the flow's report (record 027).
+   * - L2
+     - A stage that moves a clock gate again would pass every judge named. Sign-off times one corner at a time, the flat script false-paths the ports, and the stage reads its constraints once, before it moves a cell.
+     - serious
+     - The stage leaves every clock network cell at its threshold and fails if a cell that it moved drives a clock pin. Sign-off's figures for each corner are the timing goals.
+     - ``make leakage-break`` stops on the rule after moving the tile's 50 clock gates; the stage itself moves none at either level (own checks ``leakage_break_tile`` and ``leakage_break_cluster``, record 027).
+   * - L3
+     - CI and a dry run without the locked copy beside them give N/A for the lock, and pass with the 910 ps bench still in ``tb/``. Beside the new lock, release 1.3's bench fails the lock check, and a comparison at 1.0 ns cannot fail, because the halves are unchanged there.
+     - serious
+     - The CI dry run stands beside the locked copy and must show the lock check passed. Release 1.3's rebuild runs sign-off's timing alone. The bench clock is shown at 909 ps by the cycle count in time, and by the reset edges against both clocks at the end of the longest run.
+     - ``make bench-clock`` (run 071): every period exact, last window 909,000 ps, grid within 0.5 ps after 41,802 cycles; ``make bench-clock-old`` fails on release 1.3's bench. Release 1.3 rebuilt (run 072): ``signoff lock`` fails there on ``tb/graph_cluster_tb.sv``.
+   * - L4
+     - The fallback listed a missed goal and still called the release done. But ``--release`` allows nothing open, and a missed power goal fails the own checks, so status 0 cannot be reached.
+     - serious
+     - A miss goes on the pending list with its best figure. Release 1.4 is then a trial, and release 1.3 stays the signed-off release.
+     - The release run's verdicts (record 027).
+   * - L5
+     - Running the protocol models on the current RTL could not fail. The models are standalone, read no RTL and leave out the request credit loop's cycles, so a rerun repeats release 1.1.1's result.
+     - serious
+     - Dropped from the job. The models' scope is stated in the protocol models document.
+     - None in this release.
