@@ -319,7 +319,8 @@ Known limits
   ``mem<c>_rsp_flit`` into the allocator and the response unit is the
   cluster's worst register path after the tree.
 
-- The cluster places 8 x 22,131 + 23,977 = 201,025 cells at the grade, fewer than the
+- The cluster places 8 x 22,131 + 23,977 = 201,025 cells at the grade
+  (release 1.4: 8 x 22,131 + 24,534 = 201,582), fewer than the
   236,000 of the plan, because the specified function needs no more logic
   at the largest gather queue (the plan, Size).
 - The spine's response flit registers load only with their valid, and the
@@ -352,22 +353,30 @@ Known limits
   request register (320 flops), the configuration registers and the
   dispenser's and completion unit's counts. Gates on the last three cost
   the cluster its setup margin (record 025).
-- The spine's repair chooses SLVT cells on paths that already meet, 6.2% of
-  its cells at the grade, and its leakage is 0.31 mW at SS. The cluster's
-  flow has leakage recovery as a stage that is off in release 1.3. A trial
-  of it on the grade's layout took the SLVT share to 1.9% and the sustained
-  workload from 22.66 to 22.39 mW, with +33.5 ps of setup left in the
-  flow's timing, and was not signed off (record 026).
+- Release 1.3's spine holds 6.2% SLVT cells, and its leakage is 0.31 mW
+  at SS. Release 1.4, a trial, runs leakage recovery on the spine: the
+  cluster's own cells end at 2.0% SLVT, and the sustained workload at
+  22.69 mW, against its goal of 22.60 mW, so 1.4 is not signed off. Every
+  clock network cell keeps the threshold that its tree was built with, and
+  the tree builder gives the tile's clock gates L and SL thresholds, which
+  cost each tile about 0.035 mW over release 1.3's tile. Barring those
+  thresholds before the tree made deeper trees that drew more (record 027).
 - Hold at FF has +6.8 ps left in the tile and +10.6 ps in the cluster, and
-  flat timing +7.2 ps, after 8 ps of uncertainty, at the grade. Flat timing across both levels is checked by the
+  flat timing +7.2 ps, after 8 ps of uncertainty, at the grade (release
+  1.4: +6.8, +10.5 and +7.2 ps). Release 1.4's leakage stage keeps 20 ps of
+  setup in the flow's timing, so its setup is +28.1 ps in the tile, +21.2 ps
+  in the cluster and +15.5 ps flat. Flat timing across both levels is checked by the
   project's own script.
-- The locked testbench toggles ``clk`` every half period rounded to a whole
-  picosecond, so at the grade it runs the clock at 910 ps while timing uses
-  909 ps. The bench, power and SAIF figures of release 1.3 come from such
-  runs, and a 909 ps clock would raise the power figures by about 0.1%. The
-  bench's delay that keeps asynchronous input edges 40 ps clear of the
-  clocks assumes the ideal period, so it drifts by 1 ps a cycle against the
-  real edges, and late in a long run such an edge can fall on a clock edge.
+- Release 1.3's testbench toggled ``clk`` every half period rounded to a
+  whole picosecond, so its bench, power and SAIF figures come from a 910 ps
+  clock, and its delay that keeps asynchronous inputs clear of the clocks
+  drifted 1 ps a cycle against the real edges. The locked bench of release
+  1.4 builds each period from two halves of whole picoseconds, and ``make
+  bench-clock`` shows ``clk`` at exactly 909 ps with that drift gone, so
+  this limit is closed from release 1.4 on. The bench places each reset's
+  release a fixed time after its assertion, so a release can fall under
+  40 ps from the other clock's rising edge (24 ps at the least). Neither
+  reset reaches the other clock's registers.
 - The drop analysis is static. There is no dynamic drop or electromigration
   check, since the kit's technology LEF has no current limits.
 - Sign-off's lock check compares the limits with the locked copy that stands

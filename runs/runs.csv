@@ -69,3 +69,13 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 068,19201c2,graph_cluster,release run (same run),47.9,0.0,10.6,0,0,4103,23977,026_speed_grade.rst (SIGNOFF PASS with 30 checks; record 32 of 32; runs/signoff_graph_cluster.txt)
 069,87a7a68,both,CI dry run: .ci/run from a clean clone at 4 threads beside run 068,,,,,,,,026_speed_grade.rst (6 of 6 steps passed in 26 minutes)
 070,19201c2,both,make handoff on the build of runs 067 and 068,,,,,,,,026_speed_grade.rst (passed; both levels' functional and capture SDC at clk 0.909 ns and ring_clk 0.800 ns; make ir-pictures from the same build)
+071,749a0ae,graph_cluster,make bench-clock: the probe bench at 0.909 ns on every line of tb/runs.f; make bench-clock-old on release 1.3's bench,,,,,,,,027_spine_leakage.rst (12 of 12 runs passed the check; every clk period 909 ps; last window of the directed run 909000 ps; grid within 0.5 ps; the old bench failed at 910 ps with a drift of 44091.5 ps)
+072,19201c2,both,release 1.3 rebuilt from a clean clone: both flows to GDS at 4 threads and sign-off --only timing at each level,47.9,0.0,10.6,,,4103,23977,027_spine_leakage.rst (PARTIAL with 8 of 8 timing checks at each level; tile +40.6 / +6.8 ps; netlists DEF and SPEF byte for byte those of runs 067 and 068; signoff lock fails on tb/graph_cluster_tb.sv beside the new lock)
+073,dede25b,both,first layouts with the clock gates kept (stage margins 35 ps; working tree); sign-off --only timing,7.7,0.0,11.5,,,,24352,027_spine_leakage.rst (cluster below the +10 ps goal on mem0_rsp_valid through four hold buffers; tile +43.6 / +6.8 ps; tile workload 2.124 mW)
+074,dede25b,both,trial with L and SL clock gates barred before the tree (DONT_USE_CELLS; working tree); sign-off --only timing and flat timing; tile power workload,42.1,0.0,11.4,,,,24972,027_spine_leakage.rst (tile +40.7 / +6.3 ps; tile workload 2.232 mW over its goal; taken back)
+075,70ebe71,both,stage margins of 20 ps: sign-off --only timing at each level; flat timing; power workload at each level; sign-off --record --only placement,timing at the cluster,21.2,0.0,10.5,,,3998,24534,027_spine_leakage.rst (tile +28.1 / +6.8 ps; flat +15.5 / +7.2 ps; tile 2.122 mW; cluster 22.69 mW against 22.60 mW)
+076,70ebe71,dae_tile,trial with SL clock gates barred before the tree (working tree); power workload,,,,,,,,027_spine_leakage.rst (tile workload 2.192 mW; not taken)
+077,70ebe71,both,power before each level's leakage stage: power-ratio and power-table of the tile built with LEAKAGE_RECOVERY=0; workload and virus of the cluster built so,,,,,,,,027_spine_leakage.rst (tile 2.142 mW before and 2.122 mW after; cluster 23.38 mW before and 22.69 mW after)
+078,c93741a,dae_tile,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8 from a clean clone beside the locked limits,28.1,0.0,6.8,0,0,3888,22131,027_spine_leakage.rst (SIGNOFF PASS with 28 checks; lock 3 of 3; record 31 of 31; runs/signoff_dae_tile.txt)
+079,c93741a,graph_cluster,release run (same run),21.2,0.0,10.5,0,0,3998,24534,027_spine_leakage.rst (SIGNOFF PASS with 30 checks; lock 3 of 3; record 32 of 32; runs/signoff_graph_cluster.txt; the own power check misses 22.60 mW)
+080,c7dfe26,both,CI dry run: .ci/run from a clean clone beside the locked copy at 4 threads,,,,,,,,027_spine_leakage.rst (6 of 6 steps in 38 minutes; lock check passed)

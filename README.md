@@ -14,21 +14,21 @@ every queue and buffer is built from flip-flops.
 
 ![Cluster layout: eight tiles around the spine, north channel pins, west and east pass-through pins](doc/pictures/graph_cluster.png)
 
-**Status: release 1.3, the 1.1 GHz grade, is signed off at commit 19201c2.**
-Its release run (`make signoff SIGNOFF_FLAGS=--release` from a clean clone
-beside the locked limits, with an empty `build/`, runs 067 and 068) gave
-SIGNOFF PASS at `dae_tile` and at `graph_cluster` with `clk` at 909 ps,
-all 19 own checks passed with the power goals among them, the run ended with
-status 0, and `make handoff` passed on the same build with both
-levels' SDC at the grade's periods. Setup at SS is +40.6 ps in the tile,
-+47.9 ps in the cluster and +34.7 ps flat, and hold at FF +6.8, +10.6 and
-+7.2 ps. The sustained workload draws 2.087 mW in tile 0 and 22.66 mW in
-the cluster, against goals of 2.20 and 23.6 mW. The locked testbench runs
-`clk` at 910 ps at the grade (see the limits below), so the bench and power
-figures come from a 910 ps clock. The figures in this file come from
-commit 19201c2's release run unless a row names another run. Release 1.2
-(70359f9) is the signed-off 1.0 GHz release, and it was rebuilt from its
-commit to the same netlists and slack (run 059).
+**Status: release 1.3, the 1.1 GHz grade, is the signed-off release, at
+commit 19201c2.** Its release run (runs 067 and 068) gave SIGNOFF PASS at
+both levels with `clk` at 909 ps, and every own check passed. Release 1.4
+(commit c93741a) is a trial and is not signed off. It runs the locked
+testbench with `clk` at exactly 909 ps, keeps every clock network cell at
+the threshold that its tree was built with, and turns on leakage recovery
+on the spine. Its release run (runs 078 and 079) gave SIGNOFF PASS at
+`dae_tile` and at `graph_cluster` with the lock check passing at both, but
+the cluster's sustained workload draws 22.69 mW against the goal of
+22.60 mW (run 075 on the same layouts), so the power check among the own
+checks fails and `tb/pending` lists the miss. Setup at SS is +28.1 ps in
+the tile, +21.2 ps in the cluster and +15.5 ps flat, and hold at FF +6.8,
++10.5 and +7.2 ps. Release 1.3's figures below come from its release run,
+whose bench ran `clk` at 910 ps. Release 1.3 was rebuilt from its commit to
+the same netlists and slack (run 072).
 
 ## Releases
 
@@ -40,38 +40,75 @@ commit to the same netlists and slack (run 059).
 | 1.2 | 70359f9 | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW; `tb/pending` lists the survivors that only hold a clock gate open | SIGNOFF PASS (release run 049) | SIGNOFF PASS (release run 050) |
 | 1.3 | 19201c2 | the 1.1 GHz grade: `clk` at 909 ps from one line of each level's constraints, with release 1.2's RTL; goals of the period, +10 ps setup and +5 ps hold as `[[goal]]` entries; power goals of 2.20, 23.6 and 30.3 mW; `make trial-paths`; the response port gate check `response_gate_opens`; the SAIF check accepts the simulator's stop at its last event before the window's end; `make handoff` checks the SDC periods; leakage recovery on the spine as a stage that is off | SIGNOFF PASS (release run 067) | SIGNOFF PASS (release run 068) |
 
+| 1.4 (trial) | c93741a | the locked bench builds each period from two halves of whole picoseconds, so `clk` runs at exactly 909 ps, checked by `make bench-clock`; the leakage stage keeps every clock network cell, clock gates included, at its threshold and fails if a moved cell drives a clock pin (`make leakage-break`); leakage recovery on the spine, with setup repair by threshold first and 20 ps margins; goals of 22.60 and 29.0 mW and under 3.0% SLVT in the cluster; the cluster's sustained workload misses its goal (22.69 mW), so it is not a signed-off release | SIGNOFF PASS (release run 078) | SIGNOFF PASS (release run 079); the power goal is missed (22.69 mW, run 075 on the same layouts) |
+
 The repository holds no release tags: a release is named by its commit.
 
 ## Targets and measured results
 
-The grade's figures (release 1.3, `clk` at 909 ps) come from its release
-run of commit 19201c2 (runs 067 and 068, record `runs/026_speed_grade.rst`):
-each level's sign-off, and the project's own checks in the same run where
-the row says so. Release 1.2's figures at 1.0 GHz come from its release run
-of commit 70359f9 (runs 049 and 050, record `runs/025_power_recovery.rst`).
+Release 1.4's figures come from its release run of commit c93741a (runs
+078 and 079, record `runs/027_spine_leakage.rst`): each level's sign-off,
+and the project's own checks in the same run where the row says so. Its
+power figures come from run 075 on the same layouts, whose netlists and DEF
+are byte for byte those of the release run, with the bench at 909 ps.
+Release 1.3's figures come from its release run of commit 19201c2 (runs 067
+and 068, record `runs/026_speed_grade.rst`), with the bench at 910 ps.
 
-| Target | Specification and goals | 1.3 at 909 ps (tile, cluster) | Run | 1.2 at 1.0 GHz (tile, cluster) | Run |
+| Target | Specification and goals | 1.4 trial (tile, cluster) | Run | 1.3 (tile, cluster) | Run |
 |---|---|---|---|---|---|
-| Core clock period | 1.0 GHz; the grade's goal at most 909 ps | 909 ps, 909 ps | 067, 068 | 1,000 ps, 1,000 ps | 049, 050 |
-| Core clock, setup at SS with 5% OCV | 30 ps uncertainty; goal +10 ps (1.2: +25 ps) | +40.6 ps, +47.9 ps | 067, 068 | +44.4, +62.3 ps | 049, 050 |
-| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 068 | met | 050 |
-| Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.6 ps | 067, 068 | +8.0, +11.2 ps | 049, 050 |
-| Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold (1.2: +25, +5) | setup +34.7 ps, hold +7.2 ps at FF | own check in 067/068 | +35.2, +8.7 ps | own check in 1.2's release run |
-| Sustained workload power at SS (own script) | 1.3 goals 2.20 and 23.6 mW (1.2: 2.40 and 24.5) | 2.087 mW, 22.66 mW | own checks in 067/068 | 1.883, 20.29 mW | same |
-| Ring-loaded sustained power (own script) | cluster at most 30.3 mW (1.2: 33.06) | 2.093 mW, 29.01 mW | same | 1.894, 26.6 mW | same |
-| Virus over sustained power (own script) | at least 1.3 | 2.512 (5.241 over 2.087 mW), 2.635 (59.71 over 22.66 mW) | same | 2.542, 2.717 | same |
-| Placed cells | about 236,000 in all | 22,131, 23,977; 8 x 22,131 + 23,977 = 201,025 in all | 067, 068 | 22,189, 23,603; 201,115 in all | 049, 050 |
-| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square (6,561 um2), 353.16 x 212.22 um (74,947.6 um2) | 067, 068 | same | 049, 050 |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 067, 068 | same | 049, 050 |
-| SLVT share of cells | under 32% | 2.4%, 6.2% | own check in 067/068 | 2.5%, 6.6% (own check) | 1.2's release run |
-| Sustained edge updates per 1,000 cycles | at least 4,000 | 4,000 | 068 | 4,000 | 050 |
-| A tile alone, gathers per 1,000 cycles | one a cycle | 1,000 | 068 | 1,000 | 050 |
-| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.142%, 0.709% | 067, 068 | 0.155%, 0.814% | 049, 050 |
-| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.177%, 0.886%, sum 1.06% | 067, 068 (scaled by 1.25) | sum 1.21% | 049, 050 |
-| DRC, LVS, routing violations | none beyond a stock block's | 0, 0 | 067, 068 | 0, 0 | 049, 050 |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 19 of 20, 28 of 30 and 18 of 20 | 067, 068 | 28/30 19/20, 28/30 18/20 | 049, 050 |
-| Coverage | 90% of lines and branches | 100%, 98.2%; 100%, 98.7% | 067, 068 | 100/98.2, 100/98.7% | 049, 050 |
-| Sign-off | SIGNOFF PASS at every level | **PASS, PASS** (release run) | 067, 068 | PASS, PASS (release run) | 049, 050 |
+| Core clock period | 1.0 GHz; the grade's goal at most 909 ps | 909 ps, 909 ps | 078, 079 | 909 ps, 909 ps | 067, 068 |
+| Bench clock at the grade | the period given | 909 ps (`make bench-clock`) | 071, own check in 078/079 | 910 ps | 062 |
+| Core clock, setup at SS with 5% OCV | 30 ps uncertainty; goal +10 ps | +28.1 ps, +21.2 ps | 078, 079 | +40.6, +47.9 ps | 067, 068 |
+| Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 079 | met | 068 |
+| Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.5 ps | 078, 079 | +6.8, +10.6 ps | 067, 068 |
+| Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold | setup +15.5 ps, hold +7.2 ps at FF | own check in 078/079 | +34.7, +7.2 ps | own check in 067/068 |
+| Sustained workload power at SS (own script) | 1.4 goals 2.20 and 22.60 mW (1.3: 2.20 and 23.6) | 2.122 mW, **22.69 mW (missed)** | 075 | 2.087, 22.66 mW | own checks in 067/068 |
+| Ring-loaded sustained power (own script) | cluster at most 29.0 mW (1.3: 30.3) | not yet measured at the time of this table; the release run's own check measures it | 078/079 | 2.093, 29.01 mW | own checks in 067/068 |
+| Virus over sustained power (own script) | at least 1.3 | 2.488 (5.280 over 2.122 mW), 2.596 (58.91 over 22.69 mW) | 075, 079 | 2.512, 2.635 | own checks in 067/068 |
+| Placed cells | about 236,000 in all | 22,131, 24,534; 8 x 22,131 + 24,534 = 201,582 in all | 078, 079 | 22,131, 23,977; 201,025 | 067, 068 |
+| Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square, 353.16 x 212.22 um | 078, 079 | same | 067, 068 |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 078, 079 | same | 067, 068 |
+| SLVT share of cells | under 32%; cluster's own cells under 3.0% (1.4) | 2.7%, 2.0% | own check in 078/079 | 2.4%, 6.2% | own check in 067/068 |
+| Sustained edge updates per 1,000 cycles | at least 4,000 | 4,000 | 079 | 4,000 | 068 |
+| A tile alone, gathers per 1,000 cycles | one a cycle | 1,000 | 079 | 1,000 | 068 |
+| Static IR drop at the virus power | tile 0.8%, cluster 1.6% | 0.142%, 0.710% | 078, 079 | 0.142%, 0.709% | 067, 068 |
+| IR drop at 1.25 times the virus, both levels | 3% per rail | 0.178%, 0.887%, sum 1.065% | 078, 079 (scaled by 1.25) | sum 1.06% | 067, 068 |
+| DRC, LVS, routing violations | none beyond a stock block's | 0, 0 | 078, 079 | 0, 0 | 067, 068 |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30 and 19 of 20, 28 of 30 and 18 of 20 | 078, 079 | same | 067, 068 |
+| Coverage | 90% of lines and branches | 100%, 98.2%; 100%, 98.7% | 078, 079 | same | 067, 068 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS (release run); own checks miss the power goal | 078, 079 | **PASS, PASS** (release run, all own checks) | 067, 068 |
+
+## Release 1.4, a trial: leakage recovery on the spine
+
+- The locked testbench builds each clock period from two halves of whole
+  picoseconds, so `clk` runs at exactly 909 ps. `make bench-clock` binds a
+  probe into the bench, runs every line of `tb/runs.f` at the grade, and
+  fails unless every period is exact, every 1,000 cycles take 909,000 ps,
+  and the reset edges keep 40 ps from the clocks (`tb/README.rst`). It
+  passed in run 071 and as an own check of the release run, and `make
+  bench-clock-old` shows it failing on release 1.3's bench. Every bench,
+  power and SAIF figure of 1.4 comes from the 909 ps bench. The integration
+  notes' limit about the 910 ps bench clock and the drift of the
+  asynchronous inputs is closed.
+- The leakage stage keeps every clock network cell, clock gates included,
+  at the threshold that its tree was built with, and fails if a cell that it
+  moved drives a clock pin. `make leakage-break` (and
+  `make cluster-leakage-break`), an own check at each level, shows it
+  stopping on a copy with release 1.3's clock gate exception. Release 1.3's
+  tile stage had moved 50 clock gates, so the tile was laid out again.
+- Leakage recovery runs on the spine. The stage first repairs setup by
+  threshold swaps of the same footprint, and it keeps 20 ps of setup in the
+  flow's timing, derived from the grade's +10 ps goal. It moved 6,194 spine
+  cells, and the cluster's own cells end at 2.0% SLVT.
+- Goals: the cluster's sustained workload at most 22.60 mW and ring-loaded
+  at most 29.0 mW (`make power-ratio`), and its own cells under 3.0% SLVT
+  (own check `slvt_cluster`).
+- Open: the cluster draws 22.69 mW in the sustained workload, against its
+  goal of 22.60 mW. The tiles' clock gates keep the L and SL thresholds that
+  the tree builder gave them, which costs each tile about 0.035 mW over
+  release 1.3's tile. Three attempts are in record 027, and barring the
+  fast gates before the tree gave deeper trees that drew more.
+  `tb/pending` lists the miss, so release 1.4 is not signed off.
 
 ## Release 1.3, the 1.1 GHz grade
 
@@ -107,13 +144,12 @@ of commit 70359f9 (runs 049 and 050, record `runs/025_power_recovery.rst`).
   events (run 062).
 - `make handoff` fails unless each level's functional and capture SDC carry
   the constraint files' periods, which it lists in `periods.txt`.
-- The locked testbench toggles `clk` every half period rounded to a whole
-  picosecond, so it runs the clock at 910 ps when given 0.909 ns. The bench,
-  power and SAIF figures come from such runs, and at 909 ps the power would
-  be about 0.1% higher (22.68 mW in the cluster's workload). A bench change
-  that fixed it failed sign-off's lock check (run 066) and was taken back.
-- Open: leakage recovery on the spine, and the limits that the integration
-  notes list.
+- Release 1.3's testbench toggles `clk` every half period rounded to a
+  whole picosecond, so it runs the clock at 910 ps when given 0.909 ns. The
+  bench, power and SAIF figures of 1.3 come from such runs, and at 909 ps
+  the power would be about 0.1% higher (22.68 mW in the cluster's
+  workload). The locked bench of release 1.4 fixes it, and beside that lock
+  release 1.3's bench fails the lock check (run 072).
 
 ## Release 1.2
 
@@ -185,7 +221,13 @@ beside the locked limits, with an empty `build/`:
 | 1.1 | `git checkout 1cbb292 && make signoff SIGNOFF_FLAGS=--release` (its own-check target ends with status 2 there, on the unit power table of the cluster, which commit 5ad7cb3 fixed) |
 | 1.1.1 | `git checkout e260196 && make signoff SIGNOFF_FLAGS=--release` |
 | 1.2 | `git checkout 70359f9 && make signoff SIGNOFF_FLAGS=--release` |
-| 1.3 | `git checkout 19201c2 && make signoff SIGNOFF_FLAGS=--release` |
+| 1.3 | `git checkout 19201c2 && make signoff SIGNOFF_FLAGS=--release` (beside the locked copy of release 1.4 its lock check fails on `tb/graph_cluster_tb.sv`, so rebuild its layouts and judge them with `--only timing`) |
+| 1.4 (trial) | `git checkout c93741a && make signoff SIGNOFF_FLAGS=--release` |
+
+Release 1.3's flows were rebuilt from 19201c2 in a clean clone beside the
+locked copy at 4 threads (run 072). Both levels' final netlists, DEF and
+SPEF are byte for byte those of its release run, and sign-off's timing
+checks gave its slack: tile +40.6 / +6.8 ps, cluster +47.9 / +10.6 ps.
 
 Release 1.2's flows were rebuilt from 70359f9 in a clean checkout at 4
 threads in 6.5 minutes (run 059). The tile's and the cluster's final
@@ -220,11 +262,13 @@ outlive the checkout. The test command, which CI runs, is:
 | `make final BLOCK=dae_tile` | the tile from RTL to GDS, LEF and Liberty views, stage by stage, with leakage recovery after routing (`make leakage`) |
 | `make clock-tree-report BLOCK=dae_tile` | the tile's clock tree on its final layout: buffers, levels, insertion delay, skew, and the capacitance above and below the gates (`make -f flow/graph_cluster/stages.mk clock-tree-report` for the cluster) |
 | `make trial-paths BLOCK=dae_tile` | every endpoint's setup slack in the functional mode at SS after the tree (`TRIAL_STAGE`, default `3_cts`) as a histogram, and the worst 20 paths sorted by cause (`make cluster-trial-paths` for the cluster) |
-| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views; `LEAKAGE_RECOVERY=1` adds leakage recovery on the spine after routing (`make cluster-leakage`), which is off by default |
+| `make cluster-final cluster-views` | the cluster from RTL to GDS, LEF and Liberty views, with the tile's views, and leakage recovery on the spine after routing (`make cluster-leakage`); `LEAKAGE_RECOVERY=0` leaves it out |
+| `make leakage-break BLOCK=dae_tile`, `make cluster-leakage-break` | runs a copy of the leakage stage that lets clock gates move, which must stop on the stage's clock rule |
+| `make bench-clock` | every testbench run at the grade with a probe that writes the clocks and resets as VCD, and the check of their periods and edges; `make bench-clock-old` must fail it on release 1.3's bench |
 | `make tile-compare TILE_REFERENCE=DIR` | compares the tile's netlists, layout and views with an earlier build of the tile (`DIR` is its `dae_tile` build folder) |
 | `make cluster-compare CLUSTER_REFERENCE=DIR` | the same for the cluster (`DIR` is its `graph_cluster` build folder) |
 | `make signoff` | both levels from a clean checkout, each level's sign-off, then `make own-checks`; fails unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--release` adds the release bars |
-| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs and the release's power goals, the power of each unit with the clock network's parts, SAIF activity, IR maps and hot spots |
+| `make own-checks` | the checks that sign-off does not make: floorplan and scan targets, SLVT share, scan shift through every chain, the leakage stage's breaks, the bench clock, four-state outputs after reset, flat timing, placed cells of the whole cluster, virus power ratio on both sustained runs and the release's power goals, the power of each unit with the clock network's parts, SAIF activity, IR maps and hot spots |
 | `make handoff` | collects GDS, LEF, Liberty at each corner, netlists, SPEF at each corner, the SDC of each mode, activity files and IR maps of both levels, after `make signoff`, and fails unless the clock periods of the functional and capture SDC equal those of the constraint files (`periods.txt`) |
 | `make ci` | lock, design and bench checks with mutants and coverage of the cluster; `make sim` in the four-state simulator with the white-box checks, and `make white-box-breaks`; the tile flow to global placement with its floorplan check and equivalence proof; early constraint checks of both levels |
 
