@@ -270,6 +270,139 @@ tree is balanced, and neither is a change of the leakage stage.
      - 22.69 mW
      - 0.69 mW
 
+Power tables before and after the stage
+---------------------------------------
+
+``make power-table`` at SS, sustained workload, with the bench at 909 ps.
+"Before" is each level built with ``LEAKAGE_RECOVERY=0`` from the same
+routed layout (run 077). The cluster's "before" keeps the tiles after their
+stage, so that it shows the spine's stage alone. "After" is the release
+run's own check (runs 078 and 079). Units with under 0.01 mW are left out.
+
+.. list-table:: dae_tile (tile 0), sustained workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+   * - access unit and offset prefetch
+     - 0.019
+     - 0.019
+   * - response ports
+     - 0.110
+     - 0.109
+   * - lane 0 gather queue
+     - 0.050
+     - 0.050
+   * - lane 0 execute stage
+     - 0.035
+     - 0.035
+   * - lane 1 gather queue
+     - 0.101
+     - 0.101
+   * - lane 1 execute stage
+     - 0.032
+     - 0.031
+   * - update buffer and reduce units
+     - 0.242
+     - 0.240
+   * - request arbiter
+     - 0.032
+     - 0.032
+   * - configuration registers
+     - 0.011
+     - 0.011
+   * - clock network: tree buffers and inverters
+     - 0.185
+     - 0.185
+   * - clock network: clock gates
+     - 0.269
+     - 0.269
+   * - clock network: wire
+     - 0.098
+     - 0.098
+   * - clock network: flop clock pins
+     - 0.805
+     - 0.803
+   * - leakage of every cell
+     - 0.152
+     - 0.139
+   * - total
+     - 2.142
+     - 2.122
+
+.. list-table:: graph_cluster, sustained workload (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+   * - request FIFOs
+     - 0.268
+     - 0.264
+   * - allocator
+     - 1.088
+     - 0.964
+   * - response side
+     - 1.464
+     - 1.439
+   * - configuration decoder
+     - 0.128
+     - 0.124
+   * - clock network: tree buffers and inverters
+     - 0.588
+     - 0.588
+   * - clock network: clock gates
+     - 0.120
+     - 0.120
+   * - clock network: wire
+     - 0.299
+     - 0.299
+   * - clock network: flop clock pins
+     - 1.781
+     - 1.779
+   * - leakage of every cell
+     - 0.670
+     - 0.139
+   * - tiles, 8 at tile 0's power
+     - 16.975
+     - 16.975
+   * - total
+     - 23.382
+     - 22.694
+
+.. list-table:: Leakage by threshold, sustained workload (mW)
+   :header-rows: 1
+
+   * - Level
+     - L before
+     - L after
+     - R before
+     - R after
+     - SL before
+     - SL after
+   * - dae_tile
+     - 0.024
+     - 0.019
+     - 0.046
+     - 0.047
+     - 0.082
+     - 0.073
+   * - graph_cluster, own cells
+     - 0.087
+     - 0.017
+     - 0.047
+     - 0.069
+     - 0.535
+     - 0.052
+
+The clock network's parts do not move, because the stage leaves them
+alone. The spine's saving is 0.53 mW of leakage, most of it SL, and
+0.16 mW of internal power in the allocator and the response side, whose
+cells moved to the higher threshold. In the tile, 0.028 mW of the
+leakage that stays is in the clock gates (run 073's instance power), which
+the rule keeps at L and SL.
+
 Timing at each corner
 ---------------------
 
@@ -377,9 +510,19 @@ for byte those of run 075.
 cluster's area and slack. The own checks that had ended when this record
 was written passed: floorplans, SLVT (2.7% and 2.0%), both leakage breaks,
 scan shift, ``bench_clock``, four-state outputs, flat timing and the
-cluster's cells (201,582). The cluster's power check must fail, because run
-075 measured 22.69 mW on the same layouts, so the run cannot end with
-status 0.
+cluster's cells (201,582). The power checks then gave:
+
+.. code-block:: text
+
+   power-ratio: dae_tile workload: 2.122 mW on the bench run test=workload
+   power-ratio: dae_tile virus: 5.28 mW on the bench run test=virus
+   power-ratio: graph_cluster: virus 58.91 mW over workload 22.69 mW is 2.596 (at least 1.3): passed
+   power-ratio: graph_cluster: workload 22.69 mW against the goal of at most 22.6 mW: FAILED
+   power-ratio: graph_cluster: workload_ring 28.64 mW against the goal of at most 29 mW: passed
+   own checks: power_ratio_cluster FAILED
+
+So the run cannot end with status 0, and release 1.4 is not signed off.
+The unit power tables and the tile's SAIF check passed after it.
 
 A dry run of ``.ci/run`` from a clean clone of c7dfe26 beside the locked
 copy, with an empty HOME at 4 threads, passed 6 of 6 steps in 38 minutes
@@ -393,9 +536,9 @@ CI runs.
 What did not run
 ----------------
 
-- The cluster's ring-loaded, virus and SAIF figures of the release run's own
-  checks, and ``make handoff`` on its build, had not ended when this record
-  was written.
+- The cluster's SAIF check, the IR maps and hot spots of the release run's
+  own checks, and ``make handoff`` on its build, had not ended when this
+  record was written.
 - Sign-off's whole run of release 1.3 beside the new lock, which must fail
   on the lock check. Its layouts were judged by ``--only timing`` alone.
 - The cluster's power with the tile's clock gates at L alone or at R was

@@ -23,8 +23,8 @@ the threshold that its tree was built with, and turns on leakage recovery
 on the spine. Its release run (runs 078 and 079) gave SIGNOFF PASS at
 `dae_tile` and at `graph_cluster` with the lock check passing at both, but
 the cluster's sustained workload draws 22.69 mW against the goal of
-22.60 mW (run 075 on the same layouts), so the power check among the own
-checks fails and `tb/pending` lists the miss. Setup at SS is +28.1 ps in
+22.60 mW, so the power check among its own checks fails and `tb/pending`
+lists the miss. The ring-loaded workload meets its goal at 28.64 mW. Setup at SS is +28.1 ps in
 the tile, +21.2 ps in the cluster and +15.5 ps flat, and hold at FF +6.8,
 +10.5 and +7.2 ps. Release 1.3's figures below come from its release run,
 whose bench ran `clk` at 910 ps. Release 1.3 was rebuilt from its commit to
@@ -40,7 +40,7 @@ the same netlists and slack (run 072).
 | 1.2 | 70359f9 | request-loop change folded into the RTL and the cluster laid out again from it as `graph_cluster`; clock gates on the idle register groups of the tile and on the spine's request FIFO free slots, each with a white-box check; clock trees built for power; leakage recovery on the tile; sustained workload 1.883 and 20.29 mW; `tb/pending` lists the survivors that only hold a clock gate open | SIGNOFF PASS (release run 049) | SIGNOFF PASS (release run 050) |
 | 1.3 | 19201c2 | the 1.1 GHz grade: `clk` at 909 ps from one line of each level's constraints, with release 1.2's RTL; goals of the period, +10 ps setup and +5 ps hold as `[[goal]]` entries; power goals of 2.20, 23.6 and 30.3 mW; `make trial-paths`; the response port gate check `response_gate_opens`; the SAIF check accepts the simulator's stop at its last event before the window's end; `make handoff` checks the SDC periods; leakage recovery on the spine as a stage that is off | SIGNOFF PASS (release run 067) | SIGNOFF PASS (release run 068) |
 
-| 1.4 (trial) | c93741a | the locked bench builds each period from two halves of whole picoseconds, so `clk` runs at exactly 909 ps, checked by `make bench-clock`; the leakage stage keeps every clock network cell, clock gates included, at its threshold and fails if a moved cell drives a clock pin (`make leakage-break`); leakage recovery on the spine, with setup repair by threshold first and 20 ps margins; goals of 22.60 and 29.0 mW and under 3.0% SLVT in the cluster; the cluster's sustained workload misses its goal (22.69 mW), so it is not a signed-off release | SIGNOFF PASS (release run 078) | SIGNOFF PASS (release run 079); the power goal is missed (22.69 mW, run 075 on the same layouts) |
+| 1.4 (trial) | c93741a | the locked bench builds each period from two halves of whole picoseconds, so `clk` runs at exactly 909 ps, checked by `make bench-clock`; the leakage stage keeps every clock network cell, clock gates included, at its threshold and fails if a moved cell drives a clock pin (`make leakage-break`); leakage recovery on the spine, with setup repair by threshold first and 20 ps margins; goals of 22.60 and 29.0 mW and under 3.0% SLVT in the cluster; the cluster's sustained workload misses its goal (22.69 mW), so it is not a signed-off release | SIGNOFF PASS (release run 078) | SIGNOFF PASS (release run 079); the own power check fails at 22.69 mW |
 
 The repository holds no release tags: a release is named by its commit.
 
@@ -49,8 +49,7 @@ The repository holds no release tags: a release is named by its commit.
 Release 1.4's figures come from its release run of commit c93741a (runs
 078 and 079, record `runs/027_spine_leakage.rst`): each level's sign-off,
 and the project's own checks in the same run where the row says so. Its
-power figures come from run 075 on the same layouts, whose netlists and DEF
-are byte for byte those of the release run, with the bench at 909 ps.
+bench ran at 909 ps.
 Release 1.3's figures come from its release run of commit 19201c2 (runs 067
 and 068, record `runs/026_speed_grade.rst`), with the bench at 910 ps.
 
@@ -62,9 +61,9 @@ and 068, record `runs/026_speed_grade.rst`), with the bench at 910 ps.
 | Ring clock, setup at SS | 1.25 GHz, 25 ps uncertainty | met in the cluster | 079 | met | 068 |
 | Hold at FF | 8 ps uncertainty; goal +5 ps | +6.8 ps, +10.5 ps | 078, 079 | +6.8, +10.6 ps | 067, 068 |
 | Flat timing across both levels (own script) | goals +10 ps setup, +5 ps hold | setup +15.5 ps, hold +7.2 ps at FF | own check in 078/079 | +34.7, +7.2 ps | own check in 067/068 |
-| Sustained workload power at SS (own script) | 1.4 goals 2.20 and 22.60 mW (1.3: 2.20 and 23.6) | 2.122 mW, **22.69 mW (missed)** | 075 | 2.087, 22.66 mW | own checks in 067/068 |
-| Ring-loaded sustained power (own script) | cluster at most 29.0 mW (1.3: 30.3) | not yet measured at the time of this table; the release run's own check measures it | 078/079 | 2.093, 29.01 mW | own checks in 067/068 |
-| Virus over sustained power (own script) | at least 1.3 | 2.488 (5.280 over 2.122 mW), 2.596 (58.91 over 22.69 mW) | 075, 079 | 2.512, 2.635 | own checks in 067/068 |
+| Sustained workload power at SS (own script) | 1.4 goals 2.20 and 22.60 mW (1.3: 2.20 and 23.6) | 2.122 mW, **22.69 mW (missed)** | own checks in 078/079 | 2.087, 22.66 mW | own checks in 067/068 |
+| Ring-loaded sustained power (own script) | cluster at most 29.0 mW (1.3: 30.3) | 2.130 mW, 28.64 mW (met) | own checks in 078/079 | 2.093, 29.01 mW | own checks in 067/068 |
+| Virus over sustained power (own script) | at least 1.3 | 2.488 (5.280 over 2.122 mW), 2.596 (58.91 over 22.69 mW) | own checks in 078/079 | 2.512, 2.635 | own checks in 067/068 |
 | Placed cells | about 236,000 in all | 22,131, 24,534; 8 x 22,131 + 24,534 = 201,582 in all | 078, 079 | 22,131, 23,977; 201,025 | 067, 068 |
 | Outline | tile square at 58%; at most 6,562 and 74,950 um2 | 81.00 um square, 353.16 x 212.22 um | 078, 079 | same | 067, 068 |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power only | M6; M7, supply to M9 | 078, 079 | same | 067, 068 |
