@@ -108,7 +108,7 @@ L1 to L5.
    * - N2
      - The completion ``WRITE`` reached memory, the controller sent the next range and start, and they arrived before the acknowledgment, so they were dropped and the cluster hung.
      - serious
-     - Configuration is taken from the cycle the completion ``WRITE`` leaves the spine; its acknowledgment is tracked apart and holds back only the next completion.
+     - Configuration is taken from the cycle in which the completion ``WRITE`` is at the ports; its acknowledgment is tracked apart and holds back only the next completion.
      - ``config``, link-protocol model
    * - N3
      - A request delayed in the network survived a short core reset, and its response matched a tag reissued in the new phase.

@@ -186,9 +186,10 @@ itself:
   after each core reset and before the first ``START``.
 - ``CONFIG`` packets arrive on channel 0 only.
 
-The ring must hold ``pt_in_valid`` low for 4 ``ring_clk`` cycles after
-``ring_rst_n`` rises. Its flits appear on ``pt_out_*`` exactly two
-``ring_clk`` cycles later.
+The ring may present flits with ``pt_in_valid`` at the fourth ``ring_clk``
+edge after ``ring_rst_n`` rises, or later, and must hold it low at every
+earlier edge. Its flits appear on ``pt_out_*`` exactly two ``ring_clk`` cycles
+later.
 
 Scan and test
 -------------

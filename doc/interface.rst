@@ -10,8 +10,8 @@ document gives everything that can be seen at the ports of the cluster and of
 the tile (``dae_tile``), which is a hardened partition placed eight times.
 
 All multi-bit values are unsigned. Addresses are byte addresses of 32-bit
-words and must be multiples of 4. A cycle is a cycle of ``clk`` unless a
-``ring_clk`` cycle is named.
+words and must be multiples of 4. Address arithmetic is modulo 2^32. A cycle
+is a cycle of ``clk`` unless a ``ring_clk`` cycle is named.
 
 Cluster ports
 -------------
@@ -183,8 +183,8 @@ request outstanding for each tag in the first three rows.
      - ``READ`` of the old value for update-buffer entry ``u``
    * - ``10 000000``
      - ``READ`` of the frontier word
-   * - ``10 01 ssss``
-     - ``READ`` of a row offset into offset slot ``s``
+   * - ``10 010 sss``
+     - ``READ`` of a row offset into offset slot ``s`` (0 to 7)
    * - ``11 000000``
      - ``WRITE`` of a new vertex value (any number outstanding)
    * - ``11 000001``
@@ -231,11 +231,12 @@ Registers
 ---------
 
 A ``CONFIG`` response on channel 0 writes one register. A ``CONFIG`` on
-channels 1 to 3 is dropped and sets the flag ``config_channel`` of the status
-word. Spine registers have addresses ``0x000`` to ``0x0FF``. Tile registers
-have addresses ``0x100`` to ``0x1FF``, and a write to one goes to every tile.
-Writes to addresses not listed are ignored. Every register is zero after a
-core reset.
+channels 1 to 3 is dropped and sets only the flag ``config_channel`` of the
+status word, also during a phase. Spine registers have addresses ``0x000`` to
+``0x0FF``. Tile registers have addresses ``0x100`` to ``0x1FF``, and a write
+to one goes to every tile. Between phases, writes to addresses not listed are
+ignored; during a phase they are dropped and flagged like every other
+configuration write. Every register is zero after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -303,9 +304,9 @@ core reset.
      - changed words, one word a chunk
 
 While a phase runs, every configuration write, ``START`` included, is dropped
-and sets the flag ``config_dropped``. A phase runs from the cycle in which the
-spine takes ``START`` until the cycle in which its completion ``WRITE`` leaves
-the spine.
+and sets the flag ``config_dropped``. A phase runs from the cycle after
+``START`` is at the ports to the cycle before its completion ``WRITE`` is at
+them (see Completion).
 
 Phases
 ------
@@ -319,7 +320,7 @@ word at ``IN_BASE + 4u``. A list with ``row[v+1] <= row[v]`` is empty.
 A chunk ``k`` is the 32 vertices ``32k`` to ``32k + 31``. Its frontier word at
 ``FRONTIER_BASE + 4k`` marks the active vertices, bit ``i`` for vertex
 ``32k + i``. A phase computes a new value for every active vertex of the chunks
-``CHUNK_FIRST`` to ``CHUNK_FIRST + CHUNK_COUNT - 1``:
+``CHUNK_FIRST`` to ``CHUNK_FIRST + CHUNK_COUNT - 1``, counted modulo 2^27:
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +419,7 @@ entries, and the tag of a ``GATHER`` names its lane ``l`` and its entry
 ``eeee``. An entry is ready once its gathered value has arrived and, with the
 edge-weight addend, its weight too. Each lane takes one ready entry a cycle,
 the oldest first, which is the entry whose ``GATHER`` the tile sent first. A
-vertex is finished when the last of its gathers has been taken. The tile
-writes back vertices that finish in different cycles in the order in which
-they finish, as long as it has request credits. So when the last gathers of
-two vertices wait in one lane and become ready in the same cycle, the vertex
-whose gather was sent first is written first.
+vertex is finished when the last of its gathers has been taken.
 
 Completion
 ~~~~~~~~~~
@@ -440,7 +437,7 @@ with tag ``0x100``. Its data is the completion word:
      - Meaning
    * - [31:16]
      - ``phase``
-     - number of phases started since reset, 1 for the first
+     - number of phases started since reset, modulo 2^16, 1 for the first
    * - [15]
      - ``config_dropped``
      - a configuration write arrived during the phase and was dropped
@@ -455,14 +452,32 @@ with tag ``0x100``. Its data is the completion word:
      - zero
    * - [7:0]
      - ``dropped``
-     - responses dropped by the tiles during the phase, summed, saturating at 255
+     - responses dropped by the tiles in the window below, summed, saturating at 255
 
-Bits [15:13] are cleared when the completion word that reports them leaves the
-spine. The ``dropped`` count starts from zero at ``START``.
+At the ports, with ``S`` the cycle in which ``START`` is at ``mem0_rsp_*`` and
+``C`` the cycle in which the completion ``WRITE`` is at ``mem<c>_req_*``:
 
-Configuration and ``START`` are accepted again from the cycle in which the
-completion ``WRITE`` leaves the spine. Its acknowledgment is tracked apart: a
-new phase may start and run before it arrives, but the new phase's completion
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event at the ports
+     - Outcome
+   * - Configuration write or ``START`` in ``S+1`` to ``C-1``
+     - Dropped, ``config_dropped`` in the word sent at ``C``
+   * - Configuration write or ``START`` in ``C`` or later
+     - Taken
+   * - ``CONFIG`` on channel 1, 2 or 3, or a response with a spine tag that is not awaited, up to ``C-1``
+     - Flag in the word sent at ``C``
+   * - The same in ``C`` or later
+     - Flag in the next word
+   * - Response that a tile drops, in ``S`` to ``C-7``
+     - Counted in ``dropped`` of the word sent at ``C``
+   * - Response that a tile drops, from ``C-6`` until the next ``START``
+     - Counted in no word
+
+The acknowledgment of the completion ``WRITE`` is tracked apart: a new phase
+may start from ``C`` and run before it arrives, but the new phase's completion
 ``WRITE`` is held back until it has arrived.
 
 Resets
@@ -532,10 +547,10 @@ Ring reset
 Through its synchronizer the ring reset acts at the ``ring_clk`` edges from
 the third after ``ring_rst_n`` falls to the second after it rises.
 ``pt_out_valid`` is low from the third ``ring_clk`` edge after ``ring_rst_n``
-falls. A flit presented with ``pt_in_valid`` at a ``ring_clk`` edge from 4
-cycles after ``ring_rst_n`` rises is passed through. Flits presented earlier,
-during the reset or in those 4 cycles, may be dropped, so the ring must hold
-``pt_in_valid`` low until then.
+falls. A flit presented with ``pt_in_valid`` at the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises, or later, is passed through. Flits presented at
+earlier edges, during the reset or at the first three edges after the rise,
+may be dropped, so the ring must hold ``pt_in_valid`` low until then.
 
 A ring reset alone leaves the core running, and a core reset alone leaves the
 pass-through running. With both asserted together, each part follows its own
@@ -618,12 +633,15 @@ becomes one reduction. A tile issues at most one request a cycle. At the
 tile port a gather response reaches the update buffer within 6 cycles when
 nothing contends. Per active vertex the cluster also spends a row-offset
 read, a write-back and its acknowledgment, and for min and OR an old-value
-read, so the whole-run rate for degree ``d`` is close to ``4d / (d + 3)``.
+read, so the whole-run rate for degree ``d`` is about ``4d / (d + 3)``. This
+is an estimate, which the design is not held to.
 
 The sustained workload measures the figure ``edge_updates_per_kcycle``: the
 ``GATHER`` responses delivered at the cluster ports per 1,000 cycles, over a
 window in which every tile streams a long neighbor list. The specification
-asks for at least 4,000, with a 24-cycle round trip at the tile ports.
+asks for at least 4,000, with a 24-cycle round trip at the tile ports. That
+is a response 20 cycles after its request at the cluster ports, because the
+spine adds 3 cycles to a request and 1 to a response when nothing contends.
 
 A tile that streams a long neighbor list alone, with every channel free and
 a kernel that reads no edge weights, sends a ``GATHER`` in every cycle and
@@ -754,6 +772,8 @@ Where requests meet
      - Each is reduced in turn, with no stall and no lost update
    * - Old value arrives after every gather of its vertex
      - The vertex is written back only once the old value is present
+   * - Several finished vertices of one tile wait for write-back
+     - Written one a cycle, in an order that is free
    * - A gather reads a value that another tile writes in the same min or OR phase
      - Either value may be read (order free); see Phases
    * - Add kernel with overlapping ``IN_BASE`` and ``OUT_BASE``
@@ -764,7 +784,7 @@ Where requests meet
      - Dropped, ``config_dropped`` set
    * - ``START`` during a phase
      - Dropped, ``config_dropped`` set, the running phase unchanged
-   * - ``START`` after the completion ``WRITE`` left, before its acknowledgment
+   * - ``START`` from the cycle in which the completion ``WRITE`` is at the ports, before its acknowledgment
      - Taken; the new completion waits for the old acknowledgment
    * - ``CONFIG`` on channel 1, 2 or 3
      - Dropped, ``config_channel`` set

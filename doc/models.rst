@@ -245,7 +245,7 @@ choices, and the specification can adopt them as they stand.
      - The phase number restarts at 1 after a reset, and the network may perform the interrupted phase's completion ``WRITE`` while it drains, which then looks like the first new phase (variant ``NEW_DONE_ADDR``).
    * - L2
      - The controller writes configuration and ``START`` only after it has read the completion word of the previous phase, or after a core reset.
-     - With the phase ending when the completion ``WRITE`` leaves, such writes are then never dropped.
+     - With the phase ending in the cycle before the completion ``WRITE`` is at the ports, such writes are then never dropped.
    * - L3
      - The spine returns the tiles' initial credits at least one cycle after its own release. The specification's two cycles keep one to spare.
      - The tile leaves reset one cycle after the spine (variant ``TILE_CREDIT_WAIT`` = 0).
