@@ -79,3 +79,4 @@ run,commit,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 078,c93741a,dae_tile,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=8 from a clean clone beside the locked limits,28.1,0.0,6.8,0,0,3888,22131,027_spine_leakage.rst (SIGNOFF PASS with 28 checks; lock 3 of 3; record 31 of 31; runs/signoff_dae_tile.txt)
 079,c93741a,graph_cluster,release run (same run),21.2,0.0,10.5,0,0,3998,24534,027_spine_leakage.rst (SIGNOFF PASS with 30 checks; lock 3 of 3; record 32 of 32; runs/signoff_graph_cluster.txt; the own power check misses 22.60 mW)
 080,c7dfe26,both,CI dry run: .ci/run from a clean clone beside the locked copy at 4 threads,,,,,,,,027_spine_leakage.rst (6 of 6 steps in 38 minutes; lock check passed)
+081,1f19eb1,both,CI dry run: .ci/run from a clean clone with an empty HOME at 4 threads,,,,,,,,(documents only since 988766e; 6 of 6 steps in about 21 minutes: bench 980 s; white_box 32 s; tile_flow 20 s; cluster_netlist 2 s; early_tile 145 s; early_cluster 79 s)
